@@ -11,19 +11,21 @@ echo_synth floorplan
 
 The floorplan places the seven SRAMs in two rows along the north and south
 edges and keeps the band between them for the logic, which follows the data
-flow from west to east. The pulse, ring and updater logic stands in a strip
-by the west pins, the target table and the two queue memories close the
-west end of the band with the merge between their port-0 faces, and each
-lane pair's template and oscillator table stand over the band that holds
-its lanes. The output stage ends the band by the east pins. The corridor
-stays free for the stepping B sample bus, which will leave the band through
-the channel between the north row's oscillator table and template.
+flow from west to east. Every port-0 face opens onto the band. The two
+queue memories stand at the west end of the rows with the target table
+turned between them, its port 0 facing east, so that the updater, the queue
+control and the merge meet the three memories at the band's west end. Each
+lane pair's template and oscillator table stand over or under the band
+that holds its lanes, and the output stage ends the band by the east pins.
+The corridor stays free for the stepping B sample bus, which will leave the
+band through the channel between the north row's oscillator table and
+template.
 
-Every size and position below is computed by the flow from the synthesized
-netlist and the macros' views (``flow/scripts/outline.tcl``,
-``macros.tcl``, ``pins.tcl``, ``pdn.tcl``). The figures given are those of
-the RTL's first placement. The choice of arrangement is recorded in the run
-record *Run record: floorplan arrangement*.
+The west pins stand in front of the queues and the table, and their nets
+run along a 60 um edge strip to the channels above and below the table,
+which lead into the band. These three passages carry only nets. The
+arrangement and its rework are recorded in *Run record: floorplan
+arrangement* and *Run record: floorplan rework for global routing*.
 
 2 Outline
 =========
@@ -91,42 +93,53 @@ the pins that open onto it: 40 um for a bottom face, 30 um for a top face in
 use and 15 um for a side face. A face that carries only ties and the unused
 port's clock keeps 20 um, so that its rows are wide enough for taps, or
 stands against the core edge. A channel against the core edge is at least
-20 um, since rows under 14 um inside the 5 um halo get no taps. Port 1 of the target table and of both queue
-memories is tied off, which frees their top faces.
+20 um, since rows under 14 um inside the 5 um halo get no taps. Port 1 of
+the target table and of both queue memories, and of the B copies at three
+lanes, is held deselected with its address tied, so that its face carries
+only ties and the clock pin.
 
 3.2 Placement
 -------------
 
 The macros are found by their master and their wrapper's instance name and
 placed as listed below. Coordinates are the lower left corner in um, for
-the outline of run ``scan-place-3``.
+the outline of run ``fp4-place``.
 
 +--------------------+---------+------------------+----------------------------------------------+
 | Instance           | Orient  | Lower left       | Faces                                        |
 +====================+=========+==================+==============================================+
-| ``u_template_a``   | R0      | 1369.88, 971.16  | Port 0 south to the band, port 1 north under |
+| ``u_template_a``   | R0      | 1366.20, 964.26  | Port 0 south to the band, port 1 north under |
 |                    |         |                  | the corridor, port-1 address east            |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_template_b``   | MX      | 1369.88, 39.66   | Port 0 north to the band, port 1 south       |
+| ``u_template_b``   | MX      | 1366.20, 25.86   | Port 0 north to the band, port 1 (unused)    |
+|                    |         |                  | south                                        |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_sincos_a``     | R90     | 917.24, 904.40   | Port 0 east to the template's channel,       |
+| ``u_sincos_a``     | R90     | 808.22, 931.60   | Port 0 east to the template's channel,       |
 |                    |         |                  | port 1 west                                  |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_sincos_b``     | MYR90   | 917.24, 40.80    | As ``u_sincos_a``, mirrored north to south   |
+| ``u_sincos_b``     | MYR90   | 808.22, 27.20    | As ``u_sincos_a``, mirrored north to south   |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_queue_due``    | R0      | 203.78, 998.76   | Port 0 south to the merge, top against the   |
+| ``u_queue_due``    | R0      | 65.32, 998.76    | Port 0 south to the merge, top against the   |
 |                    |         |                  | corridor                                     |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_queue_info``   | MX      | 203.78, 25.86    | Port 0 north to the merge, ties south        |
+| ``u_queue_info``   | MX      | 65.32, 5.44      | Port 0 north to the merge, flush with the    |
+|                    |         |                  | south edge                                   |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_target_table`` | R0      | 203.78, 555.50   | Port 0 south, facing the info queue's port 0 |
+| ``u_target_table`` | R90     | 65.32, 476.00    | Port 0 east into the band, port-0 address    |
+|                    |         |                  | south                                        |
 +--------------------+---------+------------------+----------------------------------------------+
 
-The positions are worked from the east edge: the templates 20 um in from it,
-the turned tables 55 um west of them (a bottom face and a side face), the
-queues 30 um further west (the tables' top faces), and the west strip takes
-what is left, 187 um. The target table stands 40 um under the due-time
-queue's port-0 face.
+The north row is worked from the east edge: the template 20 um in from it
+with a 30 um channel under the corridor for its port-1 face, the queue 60 um
+in from the west edge, and the turned table 60 um east of the queue (its
+port-1 face). The channel between the turned table and the template takes
+the rest, 160 um, since it carries the table's port-0 face, the template's
+port-0 address and lane 1's template nets down from the corridor. The south
+row repeats the x positions. The info queue stands flush with the south
+edge, so that the 556 um between the queues hold the target table (480 um)
+with 54 um under it for the info queue's and the table's port-0 pins and
+43 um over it for the due-time queue's port 0. Its three port-1 nets (two
+ties and the clock) reach their face along the die margin.
 
 Two grid rules set the final positions. An upright macro that is not flush
 with the core edge has its top edge 0.8 um above a multiple of 6.9 um, where
@@ -237,11 +250,27 @@ joins them.
 ===========
 
 Rows are cut 5 um around every macro, so that the router reaches the macro
-pins from every side. The north corridor, 60 um deep over the whole width,
-has no macro and a soft placement blockage that lets in at most 15% of
-cells. The legalizer would treat a partial blockage as hard, so the
-blockage is soft. The corridor held 3.6 to 5.7% of cells in the first
-placements.
+pins from every side. Hard placement blockages, each covering whole rows,
+keep cells out of four areas, and the well taps that fell in them are
+removed:
+
++--------------------------------------+-----------------------------------------+
+| Area                                 | Reason                                  |
++======================================+=========================================+
+| North corridor, 23 rows (62.6 um)    | Stepping B sample bus and its repeaters |
+| over the whole width                 |                                         |
++--------------------------------------+-----------------------------------------+
+| Channel over the target table        | Due-time queue port 0 and west pin nets |
++--------------------------------------+-----------------------------------------+
+| Channel under the target table       | Info queue and table port 0, west pin   |
+|                                      | nets                                    |
++--------------------------------------+-----------------------------------------+
+| West edge strip in front of the      | West pin nets on their way to the two   |
+| table                                | channels                                |
++--------------------------------------+-----------------------------------------+
+
+The legalizer treats a row that a blockage only partly covers as blocked,
+so each blockage is widened to row boundaries.
 
 7 Checks
 ========

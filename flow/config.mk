@@ -89,8 +89,9 @@ export MAX_ROUTING_LAYER   = met4
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.45
+export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # improve_placement stops with "bad optional access" on this floorplan,
 # though check_placement finds the legalized placement clean.
@@ -102,6 +103,15 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_placed.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# Leaves of at most 30 registers within 80 um, and the first level's gates
+# and SRAM clock pins clustered by eights within 250 um, so that no stage of
+# the tree drives a net across the die. The builder moves a buffer that
+# falls on a blockage to the blockage's edge, which for the corridor and for
+# a macro flush with the core edge lies outside the rows, so the legalizer
+# moves them instead.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+                                -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 250
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/tie_padding.tcl

@@ -10,9 +10,9 @@ SIGNOFF_OUT = build/signoff
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# Bench on the RTL, and the mutants that it must catch
+# Bench on the RTL, its coverage, and the mutants that it must catch
 function-checks:
-	signoff run signoff/echo_synth.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/echo_synth.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps of the placed database in every mode and corner
 early-check: ci-flow

@@ -483,7 +483,9 @@ module echo_synth #(
   // Memories
   // ===========================================================================
 
-  sram_256x32 u_target_table (
+  sram_256x32 #(
+    .PORT1 (1'b0)
+  ) u_target_table (
     .clk      (core_clk),
     .p0_read  (tt_read),
     .p0_write (tt_write),
@@ -495,7 +497,9 @@ module echo_synth #(
     .p1_rdata ()
   );
 
-  sram_512x32 u_queue_due (
+  sram_512x32 #(
+    .PORT1 (1'b0)
+  ) u_queue_due (
     .clk      (core_clk),
     .p0_read  (qd_read),
     .p0_write (qd_write),
@@ -507,7 +511,9 @@ module echo_synth #(
     .p1_rdata ()
   );
 
-  sram_512x32 u_queue_info (
+  sram_512x32 #(
+    .PORT1 (1'b0)
+  ) u_queue_info (
     .clk      (core_clk),
     .p0_read  (qi_read),
     .p0_write (qi_write),
@@ -551,7 +557,9 @@ module echo_synth #(
     .p1_rdata (tpl_rdata[1])
   );
 
-  sram_512x32 u_template_b (
+  sram_512x32 #(
+    .PORT1 (LANES > 3)
+  ) u_template_b (
     .clk      (core_clk),
     .p0_read  (template_b_read),
     .p0_write (template_b_write),
@@ -575,7 +583,9 @@ module echo_synth #(
     .p1_rdata (osc_rdata[1])
   );
 
-  sram_256x32 u_sincos_b (
+  sram_256x32 #(
+    .PORT1 (LANES > 3)
+  ) u_sincos_b (
     .clk      (core_clk),
     .p0_read  (sincos_b_read),
     .p0_write (sincos_b_write),

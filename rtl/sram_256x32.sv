@@ -1,6 +1,8 @@
 // ==== sram_256x32.sv : 256x32 dual-port macro with read capture ====
 
-module sram_256x32 (
+module sram_256x32 #(
+  parameter bit PORT1 = 1'b1
+) (
   input  logic        clk,
   input  logic        p0_read,
   input  logic        p0_write,
@@ -14,6 +16,9 @@ module sram_256x32 (
 
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
+  logic        macro_clk1;
+  logic        macro_csb1;
+  logic [7:0]  macro_addr1;
 
   // Macro
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -24,9 +29,9 @@ module sram_256x32 (
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (macro_dout0),
-    .clk1   (clk),
-    .csb1   (~p1_read),
-    .addr1  (p1_addr),
+    .clk1   (macro_clk1),
+    .csb1   (macro_csb1),
+    .addr1  (macro_addr1),
     .dout1  (macro_dout1)
   );
 
@@ -37,7 +42,27 @@ module sram_256x32 (
   // enable, and every reader takes the data in the cycle after its read.
   always_ff @(posedge clk) begin
     p0_rdata <= macro_dout0;
-    p1_rdata <= macro_dout1;
+  end
+
+  if (PORT1) begin : g_port1
+    assign macro_clk1  = clk;
+    assign macro_csb1  = ~p1_read;
+    assign macro_addr1 = p1_addr;
+
+    always_ff @(posedge clk) begin
+      p1_rdata <= macro_dout1;
+    end
+  end else begin : g_port1_tied
+    // An unused port is held deselected, so that its address and select
+    // pins take only tie cells. The clock stays on it, because a tied clock
+    // pin leaves the macro's port unclocked in timing.
+    logic [31:0] unused_dout1;
+
+    assign macro_clk1   = clk;
+    assign macro_csb1   = 1'b1;
+    assign macro_addr1  = '0;
+    assign unused_dout1 = macro_dout1;
+    assign p1_rdata     = '0;
   end
 
 endmodule

@@ -13,3 +13,8 @@ scan-place-2,RTL 438532 um2 scan flops lane E2 split,rows growth 1.31 density 0.
 scan-place-3,RTL 438532 um2 scan flops lane E2 split,rows growth 1.39 density 0.45,detailed placement,0.00,0.00,,,,609559,scan_placement.rst
 rtl-grt-2,RTL 438532 um2 scan flops,as scan-place-3 adjustments 0.20 0.20 0.10 0.10,global route,,,,21045,,609559,placed_global_route.rst
 rtl-place-5,RTL 454133 um2,rows with output stage fence 300 x 175 um,global placement; detailed placement stalled,,,,,,,rtl_first_placement.rst
+fp1-grt,RTL 438532 um2 scan flops,as scan-place-3 density 0.45,global route,0.00,0.00,,36136,,609559,floorplan_rework.rst
+fp1b-grt,RTL 438532 um2 scan flops,as scan-place-3 edge strips blocked density 0.55,global route,,,,55008,,,floorplan_rework.rst
+fp2-grt,RTL 436530 um2 scan chains,table turned between queues corridor blocked strip 60 density 0.55,global route,-0.37,-10.10,,14451,,,floorplan_rework.rst
+fp3-grt,RTL 436530 um2 scan chains,as fp2 strip 30 table channels blocked,global route,-0.09,-0.67,,4600,,,floorplan_rework.rst
+fp4-grt,RTL 436530 um2 scan chains,as fp3 strip 60 blocked in front of table,global route,0.00,0.00,,11925,,,floorplan_rework.rst

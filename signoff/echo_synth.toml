@@ -25,3 +25,21 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ---- Scan -------------------------------------------------------------------
+# The RTL declares the scan ports and ties scan_out low; the layout stitches
+# the chains between them after placement.
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+# ---- Power ------------------------------------------------------------------
+# The block's supply pins are the met5 strap ends at the west and east
+# edges, where the parent grid joins them, so the grid is fed there.
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"

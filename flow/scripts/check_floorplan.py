@@ -45,7 +45,7 @@ PIN_SIDES = [
 ORIENTATIONS = {
     "u_queue_due": "R0",
     "u_queue_info": "MX",
-    "u_target_table": "R0",
+    "u_target_table": "R90",
     "u_template_a": "R0",
     "u_template_b": "MX",
     "u_sincos_a": "R90",
@@ -342,6 +342,93 @@ def channel_depth(box, face, core, others):
     return limit
 
 
+# Scan chains: seven on core_clk and one on ring_clk, ports as in the RTL
+CHAINS = {index: "core_clk" for index in range(7)}
+CHAINS[7] = "ring_clk"
+FIRST_STAGE = re.compile(r"(_sync|_reset)/stage\\?\[0\\?\]")
+
+
+def is_buffer(inst):
+    master = inst.getMaster()
+    inputs = [mterm for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL" and mterm.getIoType() == "INPUT"]
+    return len(inputs) == 1 and master.findMTerm("X") is not None and "buf" in master.getName()
+
+
+def clock_root(iterm):
+    """The clock port behind a clock pin, through buffers and clock gates."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        upstream = inst.findITerm("CLK") if inst.findITerm("GCLK") is not None else inst.findITerm("A")
+        if upstream is None:
+            return None
+        net = upstream.getNet()
+    return None
+
+
+def chain_loads(net):
+    """Scan data pins and scan outputs that a net reaches through buffers."""
+    found, ports, pending, seen = [], [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SCD":
+                found.append(inst)
+            elif is_buffer(inst):
+                pending.append(inst.findITerm("X").getNet())
+    return found, ports
+
+
+def check_chains(report, block):
+    scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    visited, problems, lengths = set(), [], []
+    for index, clock in CHAINS.items():
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        if bterm is None or bterm.getNet() is None:
+            problems.append(f"scan_in[{index}] missing")
+            continue
+        net, count, last = bterm.getNet(), 0, None
+        while True:
+            flops, ports = chain_loads(net)
+            if ports:
+                if ports != [f"scan_out[{index}]"] or flops:
+                    problems.append(f"chain {index} ends at {ports} with {len(flops)} more loads")
+                break
+            if len(flops) != 1:
+                problems.append(f"chain {index} forks or breaks after {count} flops ({len(flops)} next)")
+                break
+            flop = flops[0]
+            if flop.getId() in visited:
+                problems.append(f"chain {index} loops at {flop.getName()}")
+                break
+            visited.add(flop.getId())
+            if clock_root(flop.findITerm("CLK")) != clock:
+                problems.append(f"chain {index} holds {flop.getName()} off {clock}")
+            count, last = count + 1, flop
+            net = flop.findITerm("Q").getNet()
+        lengths.append(count)
+        if last is not None and FIRST_STAGE.search(last.getName()):
+            problems.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
+    missing = len(scan_flops) - len(visited)
+    if missing:
+        problems.append(f"{missing} scan flops on no chain")
+    report.check("scan chains", not problems, f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops" + (f": {problems[:3]}" if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -367,6 +454,7 @@ def main():
     check_pins(report, block)
     check_macros(report, block)
     check_channels(report, block)
+    check_chains(report, block)
 
     if report.failures:
         print(f"FLOORPLAN CHECK FAILED: {', '.join(report.failures)}")

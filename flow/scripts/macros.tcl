@@ -119,33 +119,44 @@ lassign [macro_size $sincos_a R0]   small_width small_height
 # -----------------------------------------------------------------------------
 
 # Each row holds a queue, a turned oscillator table and a template, from
-# west to east. The band between the rows holds the merge, the lanes and the
-# output stage, and the target table stands in its west end. The positions
-# are worked from the east edge, and what is left in the west is the strip
-# for the pulse, ring and updater logic.
+# west to east, and the target table stands turned between the two queues at
+# the west end. The band between the rows holds the merge, the lanes and the
+# output stage, with every port-0 face opening onto it. The positions are
+# worked from the east edge. The west pins stand at the mouths of the two
+# channels around the table, which lead into the band, and an edge channel
+# of 30 um takes their nets there. Logic placed further west of the table
+# could reach the band only through those channels.
+set west_strip 30.0
 
-# Templates: port 0 south into the band, port 1 north to a channel under the
-# corridor, and the port-1 address pins on the east face.
+# Templates: port 0 into the band, port 1 north to a channel under the
+# corridor, and the port-1 address pins on the east face. Copy B has no
+# port-1 reader at three lanes, and its port-1 face keeps an edge channel
+# for the ties and the clock pin.
 set template_x [expr {$core_x1 - $edge_channel - $big_width}]
-set north_top  [expr {$core_y1 - $corridor - $top_face}]
-set template_x [place_sram $template_a R0 $template_x [expr {$north_top - $big_height}] south]
-place_sram $template_b MX $template_x [expr {$core_y0 + $top_face}] north
+set north_top  [expr {$core_y1 - $corridor}]
+set template_x [place_sram $template_a R0 $template_x [expr {$north_top - $top_face - $big_height}] south]
+place_sram $template_b MX $template_x [expr {$core_y0 + $edge_channel}] north
 
-# Oscillator tables turned west of the templates: port 0 faces the template
-# across a channel that takes the read data down into the band, and port 1
-# faces west into a channel that meets the corridor.
-set sincos_x [expr {$template_x - $bottom_face - $side_face - $small_height}]
+# Queues: port 0 into the band, toward the merge, and port 1 tied off, so
+# that the due-time queue stands against the corridor and the info queue
+# against the south edge, where its three port-1 nets (two ties and the
+# clock) reach the face along the die margin. The height between the queues
+# is then enough for the target table and both port-0 channels.
+set queue_x [expr {$core_x0 + $west_strip}]
+set queue_x [place_sram $queue_due R0 $queue_x [expr {$north_top - $big_height}] south]
+place_sram $queue_info MX $queue_x $core_y0 north
+
+# Oscillator tables turned between the queues and the templates: port 0
+# faces the template, and port 1 faces west into a channel that takes lane
+# 1's read data down into the band. The channel to the template, which also
+# carries the template's port-1 nets down from the corridor, takes what is
+# left of the row.
+set sincos_x [expr {$queue_x + $big_width + $top_face + $side_face + $side_face}]
 set sincos_x [place_sram $sincos_a R90 $sincos_x [expr {$north_top - $small_width}] south]
-place_sram $sincos_b MYR90 $sincos_x [expr {$core_y0 + $top_face}] north
+place_sram $sincos_b MYR90 $sincos_x [expr {$core_y0 + $edge_channel}] north
 
-# Queues: port 0 into the band, toward the merge. Port 1 is tied off, so the
-# due-time queue stands against the corridor, and the info queue keeps only
-# an edge channel for its ties and clock pin.
-set queue_x [expr {$sincos_x - $top_face - $big_width}]
-set queue_x [place_sram $queue_due R0 $queue_x [expr {$core_y1 - $corridor - $big_height}] south]
-place_sram $queue_info MX $queue_x [expr {$core_y0 + $edge_channel}] north
-
-# Target table under the due-time queue, port 0 south, sharing the channel
-# in front of the info queue's port 0.
+# Target table turned between the queues, port 0 east into the band. Its
+# port-0 address pins face south across the info queue's channel, and the
+# due-time queue's port-0 face keeps its channel above.
 set queue_due_bottom [expr {double([[$queue_due getBBox] yMin]) / $dbu}]
-place_sram $target_table R0 $queue_x [expr {$queue_due_bottom - $bottom_face - $small_height}] south
+place_sram $target_table R90 $queue_x [expr {$queue_due_bottom - $bottom_face - $small_width}] south

@@ -133,7 +133,53 @@ proc place_side {side groups} {
     puts [format "pins: %d on the %s edge, %.2f um apart, within %.1f to %.1f um" $count $side $pitch $low $high]
 }
 
-place_side west $west_groups
+# The west pins' nets reach the band through the channels over and under
+# the target table, so the west groups are split between the two channel
+# mouths: the test and ring ports over the table, the clocks and pulse
+# ports under it.
+proc place_at {side groups centre} {
+    set pitch [expr {4 * $::track_pitch}]
+    set count 0
+    foreach group $groups {
+        incr count [llength $group]
+    }
+    set slots [expr {$count + 4 * ([llength $groups] - 1)}]
+    set x [expr {$side eq "west" ? 0.0 : $::die_x1}]
+    set y [expr {$centre + ($slots - 1) * $pitch / 2.0}]
+    set first 1
+    foreach group $groups {
+        if {!$first} {
+            set y [expr {$y - 4 * $pitch}]
+        }
+        set first 0
+        foreach name $group {
+            set track_y [expr {$::track_offset + $::track_pitch * round(($y - $::track_offset) / $::track_pitch)}]
+            place_pin -pin_name $name -layer met3 -location [list $x $track_y] \
+                -pin_size {1.0 0.3} -force_to_die_boundary -placed_status
+            set y [expr {$y - $pitch}]
+        }
+    }
+    puts [format "pins: %d on the %s edge, centred at %.1f um" $count $side $centre]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set name [$inst getName]
+        if {[string match *u_target_table* $name]} {
+            set table_box [$inst getBBox]
+        }
+        if {[string match *u_queue_due* $name]} {
+            set due_box [$inst getBBox]
+        }
+        if {[string match *u_queue_info* $name]} {
+            set info_box [$inst getBBox]
+        }
+    }
+}
+set over  [expr {([$table_box yMax] + [$due_box yMin]) / 2.0 / $dbu}]
+set under [expr {([$info_box yMax] + [$table_box yMin]) / 2.0 / $dbu}]
+place_at west [lrange $west_groups 0 3] $over
+place_at west [lrange $west_groups 4 end] $under
 place_side east $east_groups
 
 # Every port must have been placed by the lists above. The pins are fixed,

@@ -2,6 +2,28 @@
 # post_cts.tcl : port budgets on the built tree, then timing repair
 # =============================================================================
 
+# -----------------------------------------------------------------------------
+# Clock roots
+# -----------------------------------------------------------------------------
+
+# The tree's root buffer stands at the centre of its sinks, so the port
+# would drive a millimetre of wire. A buffer by each clock pin takes that
+# load off the outside driver.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach clock_port {core_clk ring_clk} {
+    set box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]
+    set x [expr {double([[$block getCoreArea] xMin]) / $dbu + 10.0}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net $clock_port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+        -buffer_name ${clock_port}_pin_buffer -net_name ${clock_port}_pin
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again before repair. ORFS has unset SDC_FILE by this stage.
 set ::clock_tree_built 1

@@ -86,6 +86,15 @@ def sram_off_the_straps(block):
     inst.setPlacementStatus("FIRM")
 
 
+def broken_chain(block):
+    """One scan flop's data input taken back to its own output."""
+    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    flop = flops[len(flops) // 2]
+    data_pin = flop.findITerm("SCD")
+    data_pin.disconnect()
+    data_pin.connect(flop.findITerm("Q").getNet())
+
+
 DATABASE_FAULTS = [
     ("pin_on_wrong_edge", pin_on_wrong_edge, "floorplan", "pin sides by interface"),
     ("turned_queue", turned_queue, "floorplan", "macro orientations"),
@@ -93,6 +102,7 @@ DATABASE_FAULTS = [
     ("narrow_channel", narrow_channel, "floorplan", "channel depth by face"),
     ("overlapping_macros", overlapping_macros, "placed", "overlap"),
     ("sram_off_the_straps", sram_off_the_straps, "placed", "grid vccd1"),
+    ("broken_chain", broken_chain, "floorplan", "scan chains"),
 ]
 
 

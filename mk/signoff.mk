@@ -1,0 +1,75 @@
+# =============================================================================
+# signoff.mk : full sign-off and the project's own checks
+# =============================================================================
+
+.PHONY: signoff signoff-run own-checks four-state scan-flush clock-report utilization
+
+FINAL_NETLIST = $(RESULTS)/6_final.v
+OWN_CHECKS    = $(PROJECT_DIR)/build/own
+
+# No control output unknown after reset, four-state, on the final netlist
+four-state: final
+	python3 flow/scripts/four_state.py --netlist $(FINAL_NETLIST) --build $(OWN_CHECKS)/four_state
+
+# Clock insertion delay and skew, in one session for each mode and corner,
+# since a session with several corners mixes their latencies. The routed
+# extraction serves every corner unless a corner is given its own.
+CLOCK_DATABASE     ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF         ?= $(RESULTS)/6_final.spef
+CLOCK_SPEF_slow    ?= $(CLOCK_SPEF)
+CLOCK_SPEF_fast    ?= $(CLOCK_SPEF)
+CLOCK_SPEF_typical ?= $(CLOCK_SPEF)
+
+clock-report: final
+	mkdir -p $(REPORTS)/clock $(LOGS)
+	spef_slow="$(CLOCK_SPEF_slow)"; spef_fast="$(CLOCK_SPEF_fast)"; spef_typical="$(CLOCK_SPEF_typical)"; \
+	failed=""; \
+	for mode in func shift; do \
+	    for corner in slow fast typical; do \
+	        spef=spef_$$corner; \
+	        rm -f $(REPORTS)/clock/$$mode.$$corner.rpt; \
+	        CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        CLOCK_SPEF=$${!spef} CLOCK_VIEWS=$(FLOW_BUILD)/views \
+	        CLOCK_REPORT=$(REPORTS)/clock/$$mode.$$corner.rpt \
+	        openroad -no_splash -exit -threads $(THREADS) flow/scripts/clock_report.tcl \
+	            > $(LOGS)/clock.$$mode.$$corner.log 2>&1 || failed="$$failed $$mode.$$corner"; \
+	        echo "$$mode.$$corner  $$(tail -n 1 $(REPORTS)/clock/$$mode.$$corner.rpt 2>/dev/null || echo 'no report')"; \
+	    done; \
+	done; \
+	test -z "$$failed" || { echo "clock-report: failed at$$failed"; exit 1; }
+
+# Utilization of the synthesized netlist and of the layout, both over the
+# core area that the macros leave free
+UTILIZATION_DB ?= $(RESULTS)/6_final.odb
+
+utilization: final
+	$(OPENROAD_PYTHON) flow/scripts/density.py $(UTILIZATION_DB) \
+	    --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	    --json $(REPORTS)/utilization.json | tee $(REPORTS)/utilization.rpt
+
+# Scan shift through every chain, four-state, on the final netlist
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
+scan-flush: final
+	mkdir -p $(REPORTS)
+	python3 flow/scripts/scan_flush.py $(SCAN_NETLIST) --work $(OWN_CHECKS)/scan_flush | tee $(REPORTS)/scan_flush.rpt
+
+OWN_CHECK_TARGETS = four-state scan-flush clock-report utilization
+
+# The sign-off command first, then every own check, each run even when an
+# earlier one failed; the target fails if any of them did.
+signoff-run: final
+	signoff run signoff/echo_synth.toml -j $(THREADS) --out $(SIGNOFF_OUT)/full
+
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
