@@ -21,11 +21,12 @@ The corridor stays free for the stepping B sample bus, which will leave the
 band through the channel between the north row's oscillator table and
 template.
 
-The west pins stand in front of the queues and the table, and their nets
-run along a 60 um edge strip to the channels above and below the table,
-which lead into the band. These three passages carry only nets. The
-arrangement and its rework are recorded in *Run record: floorplan
-arrangement* and *Run record: floorplan rework for global routing*.
+The west pins stand at the mouths of the channels above and below the
+table, which lead into the band, and a 30 um strip along the west edge
+takes their nets there. The two channels and the stretch of the strip in
+front of the table carry only nets. The arrangement and its rework are
+recorded in *Run record: floorplan arrangement* and *Run record: floorplan
+rework for global routing*.
 
 2 Outline
 =========
@@ -103,7 +104,7 @@ only ties and the clock pin.
 
 The macros are found by their master and their wrapper's instance name and
 placed as listed below. Coordinates are the lower left corner in um, for
-the outline of run ``fp4-place``.
+the outline of run ``fp6-place``.
 
 +--------------------+---------+------------------+----------------------------------------------+
 | Instance           | Orient  | Lower left       | Faces                                        |
@@ -114,26 +115,26 @@ the outline of run ``fp4-place``.
 | ``u_template_b``   | MX      | 1366.20, 25.86   | Port 0 north to the band, port 1 (unused)    |
 |                    |         |                  | south                                        |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_sincos_a``     | R90     | 808.22, 931.60   | Port 0 east to the template's channel,       |
+| ``u_sincos_a``     | R90     | 778.32, 931.60   | Port 0 east to the template's channel,       |
 |                    |         |                  | port 1 west                                  |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_sincos_b``     | MYR90   | 808.22, 27.20    | As ``u_sincos_a``, mirrored north to south   |
+| ``u_sincos_b``     | MYR90   | 778.32, 27.20    | As ``u_sincos_a``, mirrored north to south   |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_queue_due``    | R0      | 65.32, 998.76    | Port 0 south to the merge, top against the   |
+| ``u_queue_due``    | R0      | 35.42, 998.76    | Port 0 south to the merge, top against the   |
 |                    |         |                  | corridor                                     |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_queue_info``   | MX      | 65.32, 5.44      | Port 0 north to the merge, flush with the    |
+| ``u_queue_info``   | MX      | 35.42, 5.44      | Port 0 north to the merge, flush with the    |
 |                    |         |                  | south edge                                   |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_target_table`` | R90     | 65.32, 476.00    | Port 0 east into the band, port-0 address    |
+| ``u_target_table`` | R90     | 35.42, 476.00    | Port 0 east into the band, port-0 address    |
 |                    |         |                  | south                                        |
 +--------------------+---------+------------------+----------------------------------------------+
 
 The north row is worked from the east edge: the template 20 um in from it
-with a 30 um channel under the corridor for its port-1 face, the queue 60 um
+with a 30 um channel under the corridor for its port-1 face, the queue 30 um
 in from the west edge, and the turned table 60 um east of the queue (its
 port-1 face). The channel between the turned table and the template takes
-the rest, 160 um, since it carries the table's port-0 face, the template's
+the rest, 190 um, since it carries the table's port-0 face, the template's
 port-0 address and lane 1's template nets down from the corridor. The south
 row repeats the x positions. The info queue stands flush with the south
 edge, so that the 556 um between the queues hold the target table (480 um)
@@ -192,9 +193,12 @@ stepping B sample bus leaves the band.
 ======
 
 The pins are placed on met3 at the die edge by interface, four tracks
-(2.72 um) apart, with four pitches between interfaces, centred on the
-longest stretch of the edge that no macro faces. They are fixed, so that the
-placer leaves them in place. The edges are given below.
+(2.72 um) apart, with four pitches between interfaces. They are fixed, so
+that the placer leaves them in place. The west interfaces stand in two
+groups, each centred on the mouth of a channel beside the target table: the
+test and ring ports over the table (centre 977 um), the clocks and the
+pulse ports under it (centre 449 um). The sample bus is centred on the
+stretch of the east edge between the two templates. The edges are given below.
 
 +--------------------------------------------------+--------+------+
 | Interface                                        | Edge   | Pins |
@@ -216,8 +220,7 @@ placer leaves them in place. The edges are given below.
 +--------------------------------------------------+--------+------+
 
 The west interfaces follow each other from north to south in the order
-listed, so that both clocks enter near the middle of the west edge. The
-sample bus faces the band between the two templates.
+listed.
 
 5 Power grid
 ============
@@ -265,8 +268,8 @@ removed:
 | Channel under the target table       | Info queue and table port 0, west pin   |
 |                                      | nets                                    |
 +--------------------------------------+-----------------------------------------+
-| West edge strip in front of the      | West pin nets on their way to the two   |
-| table                                | channels                                |
+| West edge strip in front of the      | Cells there could reach the band only   |
+| table                                | across the table                        |
 +--------------------------------------+-----------------------------------------+
 
 The legalizer treats a row that a blockage only partly covers as blocked,

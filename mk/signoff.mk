@@ -2,7 +2,7 @@
 # signoff.mk : full sign-off and the project's own checks
 # =============================================================================
 
-.PHONY: signoff signoff-run own-checks four-state scan-flush clock-report utilization
+.PHONY: signoff signoff-run own-checks four-state scan-flush clock-report utilization idle-power
 
 FINAL_NETLIST = $(RESULTS)/6_final.v
 OWN_CHECKS    = $(PROJECT_DIR)/build/own
@@ -54,7 +54,17 @@ scan-flush: final
 	mkdir -p $(REPORTS)
 	python3 flow/scripts/scan_flush.py $(SCAN_NETLIST) --work $(OWN_CHECKS)/scan_flush | tee $(REPORTS)/scan_flush.rpt
 
-OWN_CHECK_TARGETS = four-state scan-flush clock-report utilization
+# Idle standard-cell power against full load, each over its own bench window
+IDLE_POWER_DATABASE ?= $(RESULTS)/6_final.odb
+IDLE_POWER_SPEF     ?= $(RESULTS)/6_final.spef
+
+idle-power: final
+	mkdir -p $(REPORTS)
+	python3 flow/scripts/idle_power.py --database $(IDLE_POWER_DATABASE) --spef $(IDLE_POWER_SPEF) \
+	    --macro-liberty $(wildcard $(FLOW_BUILD)/views/*_slow.lib) \
+	    --out $(OWN_CHECKS)/idle_power/$(VARIANT) --threads 4 | tee $(REPORTS)/idle_power.rpt
+
+OWN_CHECK_TARGETS = four-state scan-flush clock-report utilization idle-power
 
 # The sign-off command first, then every own check, each run even when an
 # earlier one failed; the target fails if any of them did.
