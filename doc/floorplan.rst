@@ -61,21 +61,21 @@ is given below.
 +----------------------------------------------+--------------------+
 | Quantity                                     | Value              |
 +==============================================+====================+
-| Synthesized cell area                        | 438,532 um2        |
+| Synthesized cell area                        | 436,530 um2        |
 +----------------------------------------------+--------------------+
-| Cell area as placed (x 1.39)                 | 609,559 um2        |
+| Cell area as placed (x 1.39)                 | 606,777 um2        |
 +----------------------------------------------+--------------------+
-| Free core area (/ 0.46)                      | 1,325,129 um2      |
+| Free core area (/ 0.46)                      | 1,319,080 um2      |
 +----------------------------------------------+--------------------+
 | Macro area (4 x 683.10 x 416.54, 3 x 479.78  | 1,710,292 um2      |
 | x 397.50)                                    |                    |
 +----------------------------------------------+--------------------+
-| Core area, rounded up to rows and sites      | 3,048,286 um2      |
+| Core area, rounded up to rows and sites      | 3,037,247 um2      |
 +----------------------------------------------+--------------------+
-| Core                                         | 2067.70 x 1474.24  |
+| Core                                         | 2064.02 x 1471.52  |
 |                                              | um                 |
 +----------------------------------------------+--------------------+
-| Die                                          | 2078.74 x 1485.12  |
+| Die                                          | 2075.06 x 1482.40  |
 |                                              | um                 |
 +----------------------------------------------+--------------------+
 

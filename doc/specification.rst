@@ -385,11 +385,38 @@ macros. Taking the synthesized area alone would let scan, taps, the tree and
 repair add 15 to 20 points and leave no region below the 65% density at
 which sky130hd on met1 to met4 still routes.
 
+The derivation for the synthesized netlist of this revision is given below.
+The growth factor is measured (section 2 of *echo_synth floorplan*), and the
+core is rounded up to whole rows and sites.
+
++----------------------------------------------+--------------------+
+| Quantity                                     | Value              |
++==============================================+====================+
+| Synthesized standard-cell area               | 436,530 um2        |
++----------------------------------------------+--------------------+
+| Growth to the area as placed                 | 1.39               |
++----------------------------------------------+--------------------+
+| Standard-cell area as placed                 | 606,777 um2        |
++----------------------------------------------+--------------------+
+| Free core area at 46%                        | 1,319,080 um2      |
++----------------------------------------------+--------------------+
+| Macro area (4 x 683.10 x 416.54, 3 x 479.78  | 1,710,292 um2      |
+| x 397.50)                                    |                    |
++----------------------------------------------+--------------------+
+| Core area                                    | 3,037,247 um2      |
++----------------------------------------------+--------------------+
+| Core, width x height (1.4:1)                 | 2064.02 x 1471.52  |
+|                                              | um                 |
++----------------------------------------------+--------------------+
+| Die, with 5.52 um and 5.44 um margins        | 2075.06 x 1482.40  |
+|                                              | um                 |
++----------------------------------------------+--------------------+
+
 The floorplan follows the data flow from west to east: pulse capture, ring
-node and updater by the west pins, the target table and queue macros with the
-merge between their port-0 faces, the two lane pairs, and the output stage by
-the east pins and near the gap to the north corridor. The corridor, at least
-60 um, is kept free for the stepping B sample bus.
+node and updater by the west pins, the target table between the queue
+macros with its port 0 facing the merge, the two lane pairs, and the output
+stage by the east pins and near the gap to the north corridor. The corridor,
+at least 60 um, is kept free for the stepping B sample bus.
 
 8 Verification plan
 ===================

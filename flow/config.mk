@@ -89,13 +89,22 @@ export MAX_ROUTING_LAYER   = met4
 # Placement
 # -----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.50
+# The densest 100 um region must stay under 65% with the tree and repair to
+# come, which holds at 0.45 (run d45). At 0.55 the placer keeps the units
+# in the band and global routing nearly converges (run d55, 117 overflow),
+# but four regions project to 67%: see runs/floorplan_rework.rst.
+export PLACE_DENSITY          = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # improve_placement stops with "bad optional access" on this floorplan,
 # though check_placement finds the legalized placement clean.
 export ENABLE_DPO             = 0
+
+# Timing-driven global placement can leave a few cells over the corridor,
+# where the nearest row lies beyond the legalizer's default reach of 100
+# rows, so it may move cells up to 600 um.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {600 600}
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_placed.tcl
 

@@ -54,7 +54,15 @@ with the flow's layer adjustments.
 +-----------+-------------------------------------------------------------+-----------+-----------+----------+
 | fp3-grt   | West strip 30 um; channels over and under the table blocked | 4,600     | 3,248     | -0.09    |
 +-----------+-------------------------------------------------------------+-----------+-----------+----------+
-| fp4-grt   | West strip 60 um, blocked in front of the table             | FP4_OVER  | FP4_DEEP  | FP4_WNS  |
+| fp4-grt   | West strip 60 um, blocked in front of the table             | 11,925    | 9,217     | 0.00     |
++-----------+-------------------------------------------------------------+-----------+-----------+----------+
+| fp6-grt   | West strip 30 um, west pins split to the two channel mouths | 2,376     | 1,732     | 0.00     |
++-----------+-------------------------------------------------------------+-----------+-----------+----------+
+| d55-grt   | fp6 with the strip blocked in front of the table            | 117       |           | 0.00     |
++-----------+-------------------------------------------------------------+-----------+-----------+----------+
+| fp7-grt   | As d55, density 0.50                                        | 8,321     | 5,822     | 0.00     |
++-----------+-------------------------------------------------------------+-----------+-----------+----------+
+| d45-grt   | As d55, density 0.45                                        | 11,937    |           | -0.19    |
 +-----------+-------------------------------------------------------------+-----------+-----------+----------+
 
 Blocking the strips alone made things worse (``fp1b``): with the band
@@ -67,13 +75,58 @@ alone: cells in the west strip and in the channels around the table sent
 their nets across the table. Blocking those channels and narrowing the
 strip (``fp3``) left 96 crossing nets, nearly all west pin nets in front of
 the table, since a 30 um strip holds about 70 upright tracks for some 110
-pin nets. ``fp4`` widens the strip to 60 um and keeps cells out of it in
-front of the table, so that the pin nets have about 130 tracks to the two
-channels.
+pin nets. Widening the strip to 60 um (``fp4``) brought cells back into it
+beside the queues, where they crossed the queues. Blocking the whole strip
+(``fp5``) left 58 port buffers and tie cells that the legalizer could not
+reach. The pins were then split into two groups at the channel mouths, over
+and under the table (``fp6``), and the stretch of the strip in front of the
+table, where the remaining crossing cells stood, was blocked (``d55``). That
+floorplan leaves 117 overflow at a placement density of 0.55.
 
-3 Not checked
+3 Density against routability
+=============================
+
+The placement density decides where the overflow goes. Below 0.55 the
+placer again spreads the units into the channels that open onto the band at
+one end only, and their nets cross the macros (``fp7`` at 0.50: 8,321;
+``d45`` at 0.45: 11,937). At 0.55 the units stay in the band, but the
+narrow part of the band between the two oscillator tables reaches 62.8%
+placed, and four 100 um regions project above 65% once the tree and repair
+are added (66.9%). The tree and repair of ``fp6-cts`` added 35,700 um2
+(8.2% of the synthesized area, as projected) and raised its densest region
+from 64.4% to 75.7%. Soft blockages holding those channels to 20%
+(``fp9``, 0.45) pushed the band to 75.9% placed and were dropped.
+
+The committed setting is 0.45, which keeps every region under the rule, and
+``d55`` is built from the same files with ``make ... PLACE_DENSITY=0.55``.
+Neither satisfies both the density rule and a converged global route. The
+next floorplan change has to give the band more width where the oscillator
+tables narrow it, or move logic out of it, rather than trade one for the
+other.
+
+4 Global route after the tree
+=============================
+
+``d55`` was taken through the clock tree (setup WNS -2.06 ns after repair)
+into the flow's global-route stage. The router did not converge: the
+congestion reports of its first round read 1,925, 718 and 1,107 overflow
+at iterations 5, 10 and 15, and it then began removing the clock nets'
+non-default rules one net at a time and routing again, so the run was
+stopped. At iteration 10, 607 of the 718 overflow lay in free area, most of
+it in the band between the two oscillator tables (x 700 to 900 um, y 500 to
+900 um), and only four nets crossed a macro. The turned oscillator tables
+are 480 um tall against the templates' 417 um, so the band is narrowest
+exactly where the merge, the queue control and the lanes' launch buses
+meet. Standing the tables upright (398 um tall, 82 um wider, taken from the
+190 um channel by the templates) would widen that part of the band by
+about 160 um, and is the next change to try. Detailed routing was not
+started.
+
+5 Not checked
 =============
 
-Detailed routing was not run on ``fp1`` to ``fp3``. The placement density
-of 0.55 raises the densest regions toward the 65% rule, which
-``check_floorplan.py`` holds at each placement.
+Detailed routing was not run on ``fp1`` to ``fp9`` or ``d45``. The soft
+blockages of ``fp9`` were tried from a working copy of ``floorplan.tcl``
+and are not in the repository, so that run cannot be rebuilt. The global
+routes of this record are probes with the flow's layer adjustments on a
+copy of the placed database, not the flow's global-route stage.

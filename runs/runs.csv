@@ -18,3 +18,11 @@ fp1b-grt,RTL 438532 um2 scan flops,as scan-place-3 edge strips blocked density 0
 fp2-grt,RTL 436530 um2 scan chains,table turned between queues corridor blocked strip 60 density 0.55,global route,-0.37,-10.10,,14451,,,floorplan_rework.rst
 fp3-grt,RTL 436530 um2 scan chains,as fp2 strip 30 table channels blocked,global route,-0.09,-0.67,,4600,,,floorplan_rework.rst
 fp4-grt,RTL 436530 um2 scan chains,as fp3 strip 60 blocked in front of table,global route,0.00,0.00,,11925,,,floorplan_rework.rst
+fp5-place,RTL 436530 um2 scan chains,as fp4 whole west strip blocked,detailed placement failed (58 port buffers and ties unplaceable),,,,,,,floorplan_rework.rst
+fp6-grt,RTL 436530 um2 scan chains,strip 30 pins at channel mouths table channels blocked density 0.55,global route,0.00,0.00,,2376,,,floorplan_rework.rst
+fp6-cts,RTL 436530 um2 scan chains,as fp6,clock tree and repair,-3.21,-14.99,,,,574512,floorplan_rework.rst
+fp7-grt,RTL 436530 um2 scan chains,as fp6 strip blocked in front of table density 0.50,global route,0.00,0.00,,8321,,,floorplan_rework.rst
+d45-grt,RTL 436530 um2 scan chains,as fp7 density 0.45,global route,-0.19,-0.19,,11937,,,floorplan_rework.rst
+d55-grt,RTL 436530 um2 scan chains,as fp7 density 0.55,global route,0.00,0.00,,117,,,floorplan_rework.rst
+fp9-place,RTL 436530 um2 scan chains,as d45 dead-end channels soft-limited to 20%,detailed placement (densest region 75.9%),0.00,0.00,,,,,floorplan_rework.rst
+d55-route,RTL 436530 um2 scan chains,as d55-grt after the clock tree,global route after the tree (not converged: 718 to 1925 overflow; stopped),-2.06,-11.00,,718,,,floorplan_rework.rst

@@ -5,10 +5,15 @@ design  = "design.json"
 patience = 4
 
 # ---- Built files ------------------------------------------------------------
+# The flow variant whose results are judged: make VARIANT=NAME builds it,
+# and signoff run ... -D variant=NAME reads it.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/echo_synth/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/echo_synth/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/echo_synth/base/6_final.gds"
+synth = "build/flow/results/sky130hd/echo_synth/$variant/1_2_yosys.v"
+odb   = "build/flow/results/sky130hd/echo_synth/$variant/6_final.odb"
+gds   = "build/flow/results/sky130hd/echo_synth/$variant/6_final.gds"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]
