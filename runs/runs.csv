@@ -18,6 +18,7 @@ fp1b-grt,RTL 438532 um2 scan flops,as scan-place-3 edge strips blocked density 0
 fp2-grt,RTL 436530 um2 scan chains,table turned between queues corridor blocked strip 60 density 0.55,global route,-0.37,-10.10,,14451,,,floorplan_rework.rst
 fp3-grt,RTL 436530 um2 scan chains,as fp2 strip 30 table channels blocked,global route,-0.09,-0.67,,4600,,,floorplan_rework.rst
 fp4-grt,RTL 436530 um2 scan chains,as fp3 strip 60 blocked in front of table,global route,0.00,0.00,,11925,,,floorplan_rework.rst
+fp4-cts,RTL 436530 um2 scan chains,as fp4-grt,clock tree and repair (idle power 20.1% estimated),-1.02,-3.41,,,,,floorplan_rework.rst
 fp5-place,RTL 436530 um2 scan chains,as fp4 whole west strip blocked,detailed placement failed (58 port buffers and ties unplaceable),,,,,,,floorplan_rework.rst
 fp6-grt,RTL 436530 um2 scan chains,strip 30 pins at channel mouths table channels blocked density 0.55,global route,0.00,0.00,,2376,,,floorplan_rework.rst
 fp6-cts,RTL 436530 um2 scan chains,as fp6,clock tree and repair,-3.21,-14.99,,,,574512,floorplan_rework.rst
