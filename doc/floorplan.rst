@@ -253,9 +253,10 @@ joins them.
 ===========
 
 Rows are cut 5 um around every macro, so that the router reaches the macro
-pins from every side. Hard placement blockages, each covering whole rows,
-keep cells out of four areas, and the well taps that fell in them are
-removed:
+pins from every side. Soft placement blockages with a density of 1%, each
+covering whole rows, keep cells out of four areas. They are soft so that
+the rows keep their well taps and the legalizer can still place a stray
+cell there:
 
 +--------------------------------------+-----------------------------------------+
 | Area                                 | Reason                                  |
@@ -271,9 +272,6 @@ removed:
 | West edge strip in front of the      | Cells there could reach the band only   |
 | table                                | across the table                        |
 +--------------------------------------+-----------------------------------------+
-
-The legalizer treats a row that a blockage only partly covers as blocked,
-so each blockage is widened to row boundaries.
 
 7 Checks
 ========

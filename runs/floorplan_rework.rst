@@ -122,7 +122,27 @@ meet. Standing the tables upright (398 um tall, 82 um wider, taken from the
 about 160 um, and is the next change to try. Detailed routing was not
 started.
 
-5 Not checked
+5 Taps under the blockages
+==========================
+
+The blockages were first hard, and the well taps under them were removed,
+because the legalizer counts a row under a hard blockage as missing. The
+early sign-off of that placement failed::
+
+    fail tapped_rows: 12.922 % (at most 2), of the rows lie over 15 um from a tap
+    fail taps: 4 cells lie over 15 um from a tap
+
+Cells in the row under the corridor had lost the taps of the row above. The
+blockages are now soft with a density of 1%, which global placement keeps
+as closely as the hard ones, and every tap stays (``fp10``: 2.5% of the
+corridor's rows filled, densest region 64.2% projected, setup WNS -0.48 ns,
+early sign-off placement, constraints and SDC passing).
+
+Standing the oscillator tables upright (``up45``) widens the band to 520 um
+but did not help at 0.45: 9,832 overflow, again from cells spread into the
+channels. It was not kept.
+
+6 Not checked
 =============
 
 Detailed routing was not run on ``fp1`` to ``fp9`` or ``d45``. The soft

@@ -13,8 +13,9 @@ source [file join $script_dir pins.tcl]
 
 # Stepping B runs the sample bus and its repeaters along the north edge, so
 # the corridor holds no cells. Nets still cross it to the macro faces under
-# it. The blockage covers whole rows, since the legalizer treats a row that
-# it cuts as blocked.
+# it. The blockages here are soft with a density of 1%: global placement
+# keeps cells out, while the rows keep their well taps and the legalizer
+# may still use them for a stray cell. Each covers whole rows.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
@@ -22,7 +23,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set corridor_rows [expr {int(ceil(60.0 * $dbu / $row_height))}]
 set row_count [expr {([$core yMax] - [$core yMin]) / $row_height}]
 set corridor_bottom [expr {[$core yMin] + ($row_count - $corridor_rows) * $row_height}]
-odb::dbBlockage_create $block [$core xMin] $corridor_bottom [$core xMax] [$core yMax]
+set corridor_blockage [odb::dbBlockage_create $block [$core xMin] $corridor_bottom [$core xMax] [$core yMax]]
+$corridor_blockage setSoft
+$corridor_blockage setMaxDensity 1.0
 
 # -----------------------------------------------------------------------------
 # Channels around the target table
@@ -45,7 +48,9 @@ proc row_blockage {x0 y0 x1 y1} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set y0 [expr {[$core yMin] + (($y0 - [$core yMin]) / $row_height) * $row_height}]
     set y1 [expr {[$core yMin] + (($y1 - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
-    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    $blockage setMaxDensity 1.0
 }
 set table      [macro_box *u_target_table*]
 set queue_due  [macro_box *u_queue_due*]
