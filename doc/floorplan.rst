@@ -104,7 +104,7 @@ only ties and the clock pin.
 
 The macros are found by their master and their wrapper's instance name and
 placed as listed below. Coordinates are the lower left corner in um, for
-the outline of run ``fp6-place``.
+the outline of run ``fp10-place``.
 
 +--------------------+---------+------------------+----------------------------------------------+
 | Instance           | Orient  | Lower left       | Faces                                        |

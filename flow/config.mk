@@ -90,9 +90,9 @@ export MAX_ROUTING_LAYER   = met4
 # -----------------------------------------------------------------------------
 
 # The densest 100 um region must stay under 65% with the tree and repair to
-# come, which holds at 0.45 (run d45). At 0.55 the placer keeps the units
-# in the band and global routing nearly converges (run d55, 117 overflow),
-# but four regions project to 67%: see runs/floorplan_rework.rst.
+# come, which holds at 0.45 (runs d45, fp10). At 0.55 the placer keeps the
+# units in the band and global routing nearly converges (run d55, 117
+# overflow), but four regions project to 67%: see runs/floorplan_rework.rst.
 export PLACE_DENSITY          = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl

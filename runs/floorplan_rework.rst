@@ -97,8 +97,10 @@ are added (66.9%). The tree and repair of ``fp6-cts`` added 35,700 um2
 from 64.4% to 75.7%. Soft blockages holding those channels to 20%
 (``fp9``, 0.45) pushed the band to 75.9% placed and were dropped.
 
-The committed setting is 0.45, which keeps every region under the rule, and
-``d55`` is built from the same files with ``make ... PLACE_DENSITY=0.55``.
+The committed setting is 0.45, which keeps every region under the rule.
+``d55`` was built with ``make ... VARIANT=d55 PLACE_DENSITY=0.55`` while the
+blockages were still hard (section 5), so it is not rebuilt by today's
+files exactly.
 Neither satisfies both the density rule and a converged global route. The
 next floorplan change has to give the band more width where the oscillator
 tables narrow it, or move logic out of it, rather than trade one for the
@@ -136,7 +138,8 @@ Cells in the row under the corridor had lost the taps of the row above. The
 blockages are now soft with a density of 1%, which global placement keeps
 as closely as the hard ones, and every tap stays (``fp10``: 2.5% of the
 corridor's rows filled, densest region 64.2% projected, setup WNS -0.48 ns,
-early sign-off placement, constraints and SDC passing).
+early sign-off placement, constraints and SDC passing, 10,877 global-route
+overflow, as ``d45``).
 
 Standing the oscillator tables upright (``up45``) widens the band to 520 um
 but did not help at 0.45: 9,832 overflow, again from cells spread into the

@@ -27,15 +27,15 @@ full `signoff run` have not been made, so every layout, power, IR and
 sign-off timing check is open, and `signoff/pending` is not written yet.
 The RTL is not frozen.
 
-Flow figures name their run in `runs/runs.csv`. `d45` is the committed
-configuration (`make place`); `d55` is built from the same files with
-`make ... VARIANT=d55 PLACE_DENSITY=0.55`. Bench, coverage and mutant
+Flow figures name their run in `runs/runs.csv`. `fp10` is the committed
+configuration (`make place`); `d55` was built with the blockages still
+hard and `PLACE_DENSITY=0.55` on the command line (`runs/floorplan_rework.rst`). Bench, coverage and mutant
 figures come from `signoff run signoff/echo_synth.toml --only
 lock,design,bench,coverage,mutants` on this commit.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, placed, scan chains, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.19 ns, TNS -0.19 ns | `d45` placement |
+| Core clock at ss_100C_1v60, placed, scan chains, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.48 ns, TNS -0.48 ns | `fp10` placement |
 | Core clock after the tree and repair, ss | 12.0 ns | WNS -2.06 ns, TNS -11.0 ns (clock-gate enables) | `d55` tree |
 | Clock insertion delay, ss, gates included | at most 3.5 ns | 3.63 to 5.98 ns, mean 4.50 ns (estimated parasitics) | `d55` tree, `make clock-report` |
 | Planned size | about 36,000 cells | 58,728 cells at LANES = 3 | `make synth` |
@@ -44,9 +44,9 @@ lock,design,bench,coverage,mutants` on this commit.
 | Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | bench `workload` |
 | Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `make check` |
-| Utilization as placed | 46% | 41.4% placed, 44.0% with tree and repair to come | `d45` |
-| Region density | below 65% | 61.0% densest 100 um region, 64.8% projected | `d45` |
-| Global route | no overflow | 11,937 overflow (`d45`); 117 (`d55`, 66.9% projected density); not converged after the tree (`d55`) | probes in `runs/` |
+| Utilization as placed | 46% | 41.6% placed, 44.2% with tree and repair to come | `fp10` |
+| Region density | below 65% | 60.4% densest 100 um region, 64.2% projected | `fp10` |
+| Global route | no overflow | 10,877 overflow (`fp10`); 117 (`d55`, 66.9% projected density); not converged after the tree (`d55`) | probes in `runs/` |
 | Idle power ratio, ss | at most 15% | 20.1% (tree database, estimated parasitics, not routed) | `fp4-cts`, `make idle-power` |
 | Static IR drop | at most 2% per rail | not routed yet | |
 
