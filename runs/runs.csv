@@ -29,3 +29,4 @@ fp9-place,RTL 436530 um2 scan chains,as d45 dead-end channels soft-limited to 20
 d55-route,RTL 436530 um2 scan chains,as d55-grt after the clock tree,global route after the tree (not converged: 718 to 1925 overflow; stopped),-2.06,-11.00,,718,,,floorplan_rework.rst
 up45-grt,RTL 436530 um2 scan chains,as d45 oscillator tables upright,global route,0.00,0.00,,9832,,,floorplan_rework.rst
 fp10-grt,RTL 436530 um2 scan chains,as d45 blockages soft at 1% with taps kept,global route,-0.48,-0.48,,10877,,,floorplan_rework.rst
+cts-trials,RTL 436530 um2 scan chains,as fp2 builder settings default to H,clock tree (outside the flow),,,,,,,clock_tree_trials.rst
