@@ -160,34 +160,49 @@ or south face, met2 and met4 for an east or west face).
 | Face                           | Pins    | Depth | Rule     | Tracks |
 |                                | in use  | (um)  | (um)     |        |
 +================================+=========+=======+==========+========+
-| ``u_queue_due`` south (port 0) | 66      | 45.8  | 40       | 134    |
+| ``u_queue_due`` south          | 66      | 43.0  | 40       | 126    |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_queue_info`` north (port 0)| 66      | 106.2 | 40       | 312    |
+| ``u_queue_due`` west           | 9       | 29.9  | 15       | 71     |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_target_table`` south       | 65      | 106.2 | 40       | 312    |
-| (port 0)                       |         |       |          |        |
+| ``u_queue_info`` north         | 66      | 54.0  | 40       | 158    |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_sincos_a`` east (port 0)   | 69      | 55.1  | 40       | 131    |
+| ``u_queue_info`` west          | 9       | 29.9  | 15       | 71     |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_sincos_a`` west (port 1)   | 33      | 30.4  | 30       | 72     |
+| ``u_sincos_a`` north           | 4       | 65.6  | 15       | 192    |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_sincos_b`` east (port 0)   | 65      | 55.1  | 40       | 131    |
+| ``u_sincos_a`` south           | 9       | 424.6 | 15       | 1248   |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_template_a`` south (port 0)| 68      | 508.1 | 40       | 1494   |
+| ``u_sincos_a`` east            | 69      | 190.4 | 40       | 455    |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_template_a`` north (port 1)| 26      | 90.7  | 30       | 266    |
+| ``u_sincos_a`` west            | 33      | 59.8  | 30       | 143    |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_template_b`` north (port 0)| 58      | 508.1 | 40       | 1494   |
+| ``u_sincos_b`` north           | 9       | 424.6 | 15       | 1248   |
 +--------------------------------+---------+-------+----------+--------+
-| ``u_template_a`` east (port-1  | 6       | 20.2  | 15       | 48     |
-| address)                       |         |       |          |        |
+| ``u_sincos_b`` east            | 65      | 190.4 | 40       | 455    |
++--------------------------------+---------+-------+----------+--------+
+| ``u_target_table`` south       | 9       | 54.0  | 15       | 158    |
++--------------------------------+---------+-------+----------+--------+
+| ``u_target_table`` east        | 65      | 345.4 | 40       | 825    |
++--------------------------------+---------+-------+----------+--------+
+| ``u_template_a`` north         | 26      | 96.2  | 30       | 282    |
++--------------------------------+---------+-------+----------+--------+
+| ``u_template_a`` south         | 68      | 521.9 | 40       | 1534   |
++--------------------------------+---------+-------+----------+--------+
+| ``u_template_a`` east          | 6       | 20.2  | 15       | 48     |
++--------------------------------+---------+-------+----------+--------+
+| ``u_template_a`` west          | 9       | 190.4 | 15       | 455    |
++--------------------------------+---------+-------+----------+--------+
+| ``u_template_b`` north         | 58      | 521.9 | 40       | 1534   |
++--------------------------------+---------+-------+----------+--------+
+| ``u_template_b`` west          | 9       | 190.4 | 15       | 455    |
 +--------------------------------+---------+-------+----------+--------+
 
-With three lanes, port 1 of the B copies carries no nets. The target table's
-and the info queue's port-0 faces share one channel of 106 um. The
-channels between the turned tables and the templates (55 um) lead from the
-band to the corridor, and the one in the north row is the gap by which the
-stepping B sample bus leaves the band.
+With three lanes, port 1 of the B copies carries no nets. The figures are
+those of run ``fp10``, as ``check_floorplan.py`` prints them; a channel
+shared by two faces is counted for each. The channels between the turned
+tables and the templates (190 um) lead from the band to the corridor, and
+the one in the north row is the gap by which the stepping B sample bus
+leaves the band.
 
 4 Pins
 ======
