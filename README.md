@@ -94,9 +94,8 @@ floorplan check (utilization, region density, keep-outs, pin sides, macro
 orientations, channels and the scan chains), and `signoff run --early` on
 the placed database. It took 17 minutes on 8 threads from a clean clone
 with an empty HOME (`.ci/run` at commit d6ada0d). `make place`, `cts`,
-`route` and `final` build the
-flow stage by stage, each restarting from the first stage whose inputs
-changed in content; `build/` holds every result and is not committed.
+`route` and `final` build the flow stage by stage, each restarting from
+the first stage whose inputs changed in content; `build/` holds every result and is not committed.
 `make check-faults` shows each flow check failing on a planted fault.
 `python3 tests/gen_cases.py` regenerates the bench's cases in `tests/cases/`
 from the reference model.
