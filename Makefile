@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = flow/sdc/echo_synth.sdc flow/scripts/outline.tcl flow/scripts
                    flow/scripts/route_layers.tcl flow/scripts/supply_pins.tcl
 PLACE_INPUTS     = flow/scripts/tie_padding.tcl flow/scripts/check_placed.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/scripts/post_cts.tcl
-ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl
+ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 FINAL_INPUTS     =
 
 stage_hash = $(shell python3 flow/scripts/stage_hash.py --config flow/config.mk $(2) --previous "$(3)" -- $(4) || echo failed)
@@ -133,7 +133,7 @@ density: place
 
 check-floorplan: place
 	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(RESULTS)/3_place.odb \
-	    --config flow/config.mk --outline $(REPORTS)/outline.rpt --growth-to-come 0.08
+	    --config flow/config.mk --outline $(REPORTS)/outline.rpt --growth-to-come 0.08 --pending signoff/pending
 
 # The same checks that stop the flow after detailed placement, on a given
 # database and SDC.

@@ -21,12 +21,15 @@ The corridor stays free for the stepping B sample bus, which will leave the
 band through the channel between the north row's oscillator table and
 template.
 
-The west pins stand at the mouths of the channels above and below the
-table, which lead into the band, and a 30 um strip along the west edge
-takes their nets there. The two channels and the stretch of the strip in
-front of the table carry only nets. The arrangement and its rework are
-recorded in *Run record: floorplan arrangement* and *Run record: floorplan
-rework for global routing*.
+The SRAMs block met1 to met4, so a cell behind a macro reaches the band
+only around it. Every strip between a macro and the core edge or the
+corridor, and every gap between two macros narrower than 80 um, holds no
+cells (section 6). The logic stands in the band and in the two channels
+between the oscillator tables and the templates, which open onto it. The
+west pins stand at the mouths of the channels above and below the table,
+and a 30 um strip along the west edge takes their nets there. The
+arrangement and its rework are recorded in *Run record: floorplan
+arrangement* and *Run record: floorplan rework for global routing*.
 
 2 Outline
 =========
@@ -92,19 +95,19 @@ the flow's reports.
 The macro pins lie on four faces. A channel in front of a face is sized from
 the pins that open onto it: 40 um for a bottom face, 30 um for a top face in
 use and 15 um for a side face. A face that carries only ties and the unused
-port's clock keeps 20 um, so that its rows are wide enough for taps, or
-stands against the core edge. A channel against the core edge is at least
-20 um, since rows under 14 um inside the 5 um halo get no taps. Port 1 of
-the target table and of both queue memories, and of the B copies at three
-lanes, is held deselected with its address tied, so that its face carries
-only ties and the clock pin.
+port's clock stands against the core edge, and its nets reach it along the
+die margin. A channel against the core edge is at least 20 um, since rows
+under 14 um inside the 5 um halo get no taps. Port 1 of the target table
+and of both queue memories, and of the B copies at three lanes, is held
+deselected with its address tied, so that its face carries only ties and
+the clock pin.
 
 3.2 Placement
 -------------
 
 The macros are found by their master and their wrapper's instance name and
 placed as listed below. Coordinates are the lower left corner in um, for
-the outline of run ``fp10-place``.
+the outline of run ``ubf``.
 
 +--------------------+---------+------------------+----------------------------------------------+
 | Instance           | Orient  | Lower left       | Faces                                        |
@@ -112,19 +115,20 @@ the outline of run ``fp10-place``.
 | ``u_template_a``   | R0      | 1366.20, 964.26  | Port 0 south to the band, port 1 north under |
 |                    |         |                  | the corridor, port-1 address east            |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_template_b``   | MX      | 1366.20, 25.86   | Port 0 north to the band, port 1 (unused)    |
-|                    |         |                  | south                                        |
+| ``u_template_b``   | MX      | 1366.20, 12.06   | Port 0 north to the band, port 1 (unused)    |
+|                    |         |                  | south, on the south edge                     |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_sincos_a``     | R90     | 778.32, 931.60   | Port 0 east to the template's channel,       |
-|                    |         |                  | port 1 west                                  |
+| ``u_sincos_a``     | R0      | 778.32, 983.30   | Port 0 south to the band, port 1 north under |
+|                    |         |                  | the corridor, port-1 address east            |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_sincos_b``     | MYR90   | 778.32, 27.20    | As ``u_sincos_a``, mirrored north to south   |
+| ``u_sincos_b``     | MX      | 778.32, 10.40    | Port 0 north to the band, port 1 (unused)    |
+|                    |         |                  | south, on the south edge                     |
 +--------------------+---------+------------------+----------------------------------------------+
 | ``u_queue_due``    | R0      | 35.42, 998.76    | Port 0 south to the merge, top against the   |
 |                    |         |                  | corridor                                     |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_queue_info``   | MX      | 35.42, 5.44      | Port 0 north to the merge, flush with the    |
-|                    |         |                  | south edge                                   |
+| ``u_queue_info``   | MX      | 35.42, 12.06     | Port 0 north to the merge, on the south edge |
+|                    |         |                  |                                              |
 +--------------------+---------+------------------+----------------------------------------------+
 | ``u_target_table`` | R90     | 35.42, 476.00    | Port 0 east into the band, port-0 address    |
 |                    |         |                  | south                                        |
@@ -132,19 +136,25 @@ the outline of run ``fp10-place``.
 
 The north row is worked from the east edge: the template 20 um in from it
 with a 30 um channel under the corridor for its port-1 face, the queue 30 um
-in from the west edge, and the turned table 60 um east of the queue (its
-port-1 face). The channel between the turned table and the template takes
-the rest, 190 um, since it carries the table's port-0 face, the template's
-port-0 address and lane 1's template nets down from the corridor. The south
-row repeats the x positions. The info queue stands flush with the south
-edge, so that the 556 um between the queues hold the target table (480 um)
-with 54 um under it for the info queue's and the table's port-0 pins and
-43 um over it for the due-time queue's port 0. Its three port-1 nets (two
-ties and the clock) reach their face along the die margin.
+in from the west edge, and the oscillator table 60 um east of the queue,
+with its top level with the template's so that both port-1 faces share the
+channel under the corridor. The channel between the oscillator table and
+the template takes the rest, 108 um, since it carries the template's
+port-0 address and lane 1's port-1 nets down from the corridor. The south
+row repeats the x positions on the south edge, raised by 5 to 7 um so that
+its port-0 faces, which are its top edges, keep the grid rule below. That
+gap lies inside the macros' halo and holds no row, and the three port-1
+nets of each south macro (two ties and the clock) reach their face along
+it. The 570 um between the queues hold the target table (480 um) with 47 um
+under it for the info queue's and the table's port-0 pins and 43 um over it
+for the due-time queue's port 0.
 
 Two grid rules set the final positions. An upright macro that is not flush
-with the core edge has its top edge 0.8 um above a multiple of 6.9 um, where
-sky130hd SRAM channels have routed clean. A turned macro stands on a
+with the core edge has its top edge 0.8 um above a multiple of 6.9 um, the
+global-routing cell, where sky130hd SRAM channels have routed clean. Flush
+with the south edge, the south row's top edges stood 1.08 and 2.74 um above
+that grid, and the global route after the tree overflowed along them (run
+``base-route-1``). A turned macro stands on a
 multiple of 6.8 um, so that the east-west met4 sides of its supply ring lie
 under a pair of met5 straps (section 5). Each snap moves the macro away from
 the channel that it faces.
@@ -269,9 +279,9 @@ joins them.
 
 Rows are cut 5 um around every macro, so that the router reaches the macro
 pins from every side. Soft placement blockages with a density of 1%, each
-covering whole rows, keep cells out of four areas. They are soft so that
-the rows keep their well taps and the legalizer can still place a stray
-cell there:
+covering whole rows, keep cells out of the areas below. They are soft so
+that the rows keep their well taps and the legalizer can still place a
+stray cell there.
 
 +--------------------------------------+-----------------------------------------+
 | Area                                 | Reason                                  |
@@ -279,13 +289,16 @@ cell there:
 | North corridor, 23 rows (62.6 um)    | Stepping B sample bus and its repeaters |
 | over the whole width                 |                                         |
 +--------------------------------------+-----------------------------------------+
-| Channel over the target table        | Due-time queue port 0 and west pin nets |
+| Strip between a macro and the core   | Cells there reach the band only around  |
+| edge or the corridor, under 80 um    | the macro                               |
+| (west strip beside the queues and in |                                         |
+| front of the table, east strip, the  |                                         |
+| channel under the corridor)          |                                         |
 +--------------------------------------+-----------------------------------------+
-| Channel under the target table       | Info queue and table port 0, west pin   |
-|                                      | nets                                    |
-+--------------------------------------+-----------------------------------------+
-| West edge strip in front of the      | Cells there could reach the band only   |
-| table                                | across the table                        |
+| Gap between two macros, under 80 um  | As above; these carry the due-time and  |
+| (channels over and under the table,  | info queues' and the table's port-0     |
+| between each queue and oscillator    | pins, the west pins' nets and lane 1's  |
+| table)                               | port-1 nets                             |
 +--------------------------------------+-----------------------------------------+
 
 7 Checks

@@ -89,11 +89,11 @@ export MAX_ROUTING_LAYER   = met4
 # Placement
 # -----------------------------------------------------------------------------
 
-# The densest 100 um region must stay under 65% with the tree and repair to
-# come, which holds at 0.45 (runs d45, fp10). At 0.55 the placer keeps the
-# units in the band and global routing nearly converges (run d55, 117
-# overflow), but four regions project to 67%: see runs/floorplan_rework.rst.
-export PLACE_DENSITY          = 0.45
+# The strips behind the macros are blocked (floorplan.tcl), so the band and
+# the two channels between the oscillator tables and the templates hold
+# every cell. That area takes a uniform density of 0.55 at least, and the
+# densest 100 um region then stands at 62.6% placed (run ubf).
+export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -118,9 +118,14 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_placed.tcl
 # falls on a blockage to the blockage's edge, which for the corridor and for
 # a macro flush with the core edge lies outside the rows, so the legalizer
 # moves them instead.
+#
+# The tree's nets take no non-default rule: double spacing on the roots of
+# the 76 gated subtrees crowded the channels beside the macros, and global
+# routing then stripped the rule net by net (run ub45-route).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
                                 -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
-                                -macro_clustering_size 8 -macro_clustering_max_diameter 250
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
+                                -apply_ndr none
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/tie_padding.tcl
@@ -132,3 +137,4 @@ export ECHO_SYNTH_SDC         = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl

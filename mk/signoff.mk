@@ -71,10 +71,21 @@ OWN_CHECK_TARGETS = four-state scan-flush clock-report utilization idle-power
 signoff-run: final
 	signoff run signoff/echo_synth.toml -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
+# A failing own check whose target stands in signoff/pending (dashes as
+# underscores, as in clock_report) is a listed miss. A listed check that
+# passes fails, so that its row is removed.
 own-checks:
 	@failed=""; \
 	for target in $(OWN_CHECK_TARGETS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    key=$$(echo $$target | tr - _); \
+	    listed=0; grep -q "^$$key[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        if [ $$listed = 1 ]; then echo "own check $$target passes but stands in signoff/pending"; failed="$$failed $$target"; fi; \
+	    elif [ $$listed = 1 ]; then \
+	        echo "own check $$target: listed miss ($$key in signoff/pending)"; \
+	    else \
+	        failed="$$failed $$target"; \
+	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 

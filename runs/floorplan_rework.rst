@@ -145,7 +145,94 @@ Standing the oscillator tables upright (``up45``) widens the band to 520 um
 but did not help at 0.45: 9,832 overflow, again from cells spread into the
 channels. It was not kept.
 
-6 Not checked
+6 Strips behind the macros
+==========================
+
+The congestion reports of ``fp10`` and ``up45`` were read again net by
+net. Nearly all of their overflow (7,717 of 10,877 and 7,941 of 9,832)
+lay deep inside macros, on nets whose cells stood on both sides of one::
+
+    u_target_state/net7956: (1058,16) (2054,19)
+    u_target_state/net9965: (1278,101) (760,95) (1264,109) (759,117) ...
+    net12183: (6,1028) (724,1170)
+
+Global placement counts half-perimeter wire length, which does not see
+that the SRAMs block met1 to met4. It spread the target state over the
+strip under the south row and both channels beside an oscillator table,
+and the west pins' logic over the edge strip beside the queues. Every
+strip between a macro and the core edge or the corridor, and every gap
+between two macros narrower than 80 um, is now a soft blockage at 1%
+(``floorplan.tcl``). This takes in the channels around the target table
+and the strip in front of it, which were blocked one by one before. Cells
+then stand only in the band and in the two channels between the
+oscillator tables and the templates, which open onto it.
+
+With the strips blocked, the placer raised the density of 0.45 to the
+uniform 0.55 that the remaining area needs:
+
+    [WARNING GPL-0302] Target density 0.4500 is too low for the available free area.
+    Automatically adjusting to uniform density 0.5500.
+
+The table compares the three arrangements (global-route probes as in
+section 2, densest region by ``density.py`` as placed).
+
++-----------+-----------------------------------------------+-----------+-----------+-------------+-----------+
+| Run       | Floorplan                                     | Overflow  | Deep in   | Wire length | Densest   |
+|           |                                               |           | macros    | (m)         | region    |
++===========+===============================================+===========+===========+=============+===========+
+| fp10-grt  | Turned oscillator tables, strips open         | 10,877    | 7,717     | 4.65        | 60.4%     |
++-----------+-----------------------------------------------+-----------+-----------+-------------+-----------+
+| fb45-grt  | Turned oscillator tables, strips blocked      | 100       | 0         | 3.90        | 64.0%     |
++-----------+-----------------------------------------------+-----------+-----------+-------------+-----------+
+| ub45-grt  | Upright oscillator tables, strips blocked     | 97        | 2         | 3.64        | 65.1%     |
++-----------+-----------------------------------------------+-----------+-----------+-------------+-----------+
+| ubf-grt   | As ub45, south row flush with the core edge   | 10        | 0         | 3.65        | 62.6%     |
++-----------+-----------------------------------------------+-----------+-----------+-------------+-----------+
+
+Upright tables shorten the wiring by 7%, since the band is 160 um taller
+where the merge meets the lanes. Moving the south row onto the core edge
+gives the band another 20 um, and the strips it leaves behind were blocked
+anyway, so the unused port-1 faces of copy B now reach their ties along
+the die margin, as the info queue's always did. ``ubf`` is the committed
+floorplan.
+
+``ub45`` was taken on through the clock tree into the flow's global route
+(``ub45-route``). At iteration 25 the congestion report read 1,440
+overflow, of which 973 lay in five cells crossed by the roots of the
+per-target gated clocks, each with double spacing, in the channel beside
+copy B of the template::
+
+    Vertical congestion   (1366.2, 441.6) - (1373.1, 448.5) capacity:0 usage:200 overflow:200
+         clknet_0_u_target_state\/target\[0\].freq_clock
+
+The router then began stripping the non-default rules net by net, and the
+run was stopped. The tree is now built without them (``-apply_ndr none``).
+
+``ubf`` was then built by the flow through the tree and into global routing
+(``base-route-1``). The router came within 316 overflow and stopped::
+
+    met3            236172        111747           47.32%             2 /  1 / 111
+    met4            147043         46930           31.92%             1 /  5 / 109
+    Total           795231        399770           50.27%             4 /  8 / 316
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Lower layer adjustments (0.45, 0.35, 0 and 0, or 0.35, 0.25, 0.05 and 0.05)
+left 260 and 263 on the same database. The remaining cells lie one or two
+tracks over, along the SRAMs' port-0 faces, and the worst ones straddle the
+top edges of the south row, whose routing cell has no capacity::
+
+    (621.0, 420.9) capacity:0 usage:1 overflow:1   u_queue_info/macro_dout0[24]
+
+Flush with the core edge, those top edges stood 1.08 um (queue and
+template) and 2.74 um (oscillator table) above the 6.9 um routing grid,
+against the 0.8 um that the other macros keep. The south row now stands on
+the core edge raised to that rule, by 5 to 7 um, which lies inside the
+macros' halo, so that no row is left under them. The gaps between each queue
+and its oscillator table were also tried 30 um narrower (``ubn``), giving the channels
+beside the templates 30 um more, and the densest region stayed at 63.1%
+placed, so they were kept.
+
+7 Not checked
 =============
 
 Detailed routing was not run on ``fp1`` to ``fp9`` or ``d45``. The soft

@@ -31,6 +31,14 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# The kit's SRAM views limit every input's slew to 0.04 ns, which no
+# sky130hd driver meets at the slow corner. The pins are held to the SDC's
+# 1.0 ns instead.
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr*", "*/u_macro/din*", "*/u_macro/wmask*", "*/u_macro/csb*",
+          "*/u_macro/web*", "*/u_macro/clk*"]
+reason = "SRAM input slew limit of 0.04 ns, below any driver at ss"
+
 # ---- Scan -------------------------------------------------------------------
 # The RTL declares the scan ports and ties scan_out low; the layout stitches
 # the chains between them after placement.
@@ -39,6 +47,38 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# ---- Crossings --------------------------------------------------------------
+# The register ring's mailbox and the two resets, as the echo_synth
+# specification gives them in sections 5.2 (Resets) and 5.3 (Mailbox
+# crossing).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.request_toggle", "u_ring_cdc.acknowledge_toggle"]
+stages = 3
+reason = "mailbox request and acknowledge toggles, three stages with a synchronous clear"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.xfer_addr", "u_ring_cdc.xfer_read", "u_ring_cdc.xfer_wdata"]
+reason = "mailbox payload, loaded only while no transfer is in flight and taken by the core after its synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.read_data"]
+reason = "held read data, taken by the ring node after its synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_ring_cdc.u_core_reset_sync.stage"]
+reason = "the core reset reaches the ring domain only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_cdc.u_ring_reset_sync.stage"]
+reason = "the ring reset reaches the core domain only through a two-stage synchronizer"
 
 # ---- Power ------------------------------------------------------------------
 # The block's supply pins are the met5 strap ends at the west and east

@@ -48,8 +48,8 @@ ORIENTATIONS = {
     "u_target_table": "R90",
     "u_template_a": "R0",
     "u_template_b": "MX",
-    "u_sincos_a": "R90",
-    "u_sincos_b": "MYR90",
+    "u_sincos_a": "R0",
+    "u_sincos_b": "MX",
 }
 TURNED = ("R90", "R270", "MXR90", "MYR90")
 
@@ -60,13 +60,44 @@ ALONG_VERTICAL = 0.65 / 0.46 + 0.90 / 0.92     # met2, met4
 
 
 class Report:
-    def __init__(self):
+    """Pass or fail by check. A failing check whose key stands in the
+    pending list is printed as a listed miss; a listed check that passes
+    fails, so that its row is removed."""
+
+    def __init__(self, pending):
         self.failures = []
+        self.pending = pending
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<34} {detail}")
-        if not passed:
+        key = "floorplan_" + name.replace(" ", "_")
+        listed = key in self.pending
+        if passed and listed:
+            print(f"FAIL  {name:<34} {detail} (passes, but {key} stands in the pending list)")
             self.failures.append(name)
+        elif passed:
+            print(f"PASS  {name:<34} {detail}")
+        elif listed:
+            print(f"MISS  {name:<34} {detail} (listed as {key})")
+        else:
+            print(f"FAIL  {name:<34} {detail}")
+            self.failures.append(name)
+
+
+def pending_rows(path):
+    """Keys of the pending list. Rows with a colon belong to signoff, the
+    others to the project's own checks, and each needs a reason."""
+    rows = {}
+    if path is None:
+        return rows
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split(None, 1)
+        if len(fields) < 2:
+            sys.exit(f"check_floorplan.py: {path}:{number}: row without a reason: {text}")
+        rows[fields[0]] = fields[1]
+    return rows
 
 
 def settings(path):
@@ -437,6 +468,7 @@ def main():
     parser.add_argument("--growth-to-come", type=float, default=0.19,
                         help="cell area still to come after placement, as a share of the synthesized area (scan, tree, repair)")
     parser.add_argument("--bin", type=float, default=100.0)
+    parser.add_argument("--pending", help="pending list, whose own rows mark known misses")
     args = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -446,7 +478,7 @@ def main():
     block = db.getChip().getBlock()
     config = settings(args.config)
 
-    report = Report()
+    report = Report(pending_rows(args.pending))
     check_layers(report, block, config)
     check_outline(report, block, config, args.outline)
     check_utilization(report, block, config, args.outline, args.growth_to_come, args.bin)

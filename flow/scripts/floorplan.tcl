@@ -28,20 +28,16 @@ $corridor_blockage setSoft
 $corridor_blockage setMaxDensity 1.0
 
 # -----------------------------------------------------------------------------
-# Channels around the target table
+# Strips behind the macros
 # -----------------------------------------------------------------------------
 
-# The channels above and below the table carry the queues' port-0 pins and
-# every west pin's net into the band, so they hold no cells. Each blockage covers whole
-# rows, as the corridor's does.
-proc macro_box {pattern} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-            return [$inst getBBox]
-        }
-    }
-    error "floorplan.tcl: no macro matches $pattern"
-}
+# The SRAMs block met1 to met4, so a cell between a macro and the core edge
+# or the corridor, or in a gap between two macros narrower than a channel,
+# reaches the band only around a macro. Global placement counts no such
+# detour and spreads units over both sides, so these strips hold no cells.
+# The channels over and under the target table, and the edge strip in front
+# of it, are such gaps. Each blockage covers whole rows, as the corridor's
+# does.
 proc row_blockage {x0 y0 x1 y1} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
@@ -52,13 +48,52 @@ proc row_blockage {x0 y0 x1 y1} {
     $blockage setSoft
     $blockage setMaxDensity 1.0
 }
-set table      [macro_box *u_target_table*]
-set queue_due  [macro_box *u_queue_due*]
-set queue_info [macro_box *u_queue_info*]
-row_blockage [$table xMin] [$queue_info yMax] [$table xMax] [$table yMin]
-row_blockage [$table xMin] [$table yMax] [$table xMax] [$queue_due yMin]
 
-# Cells in the edge strip in front of the table would reach the band only
-# across it, so that stretch of the strip takes only the nets of the pins
-# at the channel mouths.
-row_blockage [$core xMin] [$table yMin] [$table xMin] [$table yMax]
+set strip_limit [expr {80 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+
+foreach box $macro_boxes {
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+
+    # Core edges and corridor
+    set west  [expr {$x0 - [$core xMin]}]
+    set east  [expr {[$core xMax] - $x1}]
+    set south [expr {$y0 - [$core yMin]}]
+    set north [expr {$corridor_bottom - $y1}]
+    if {$west > 0 && $west < $strip_limit} {
+        row_blockage [$core xMin] $y0 $x0 $y1
+    }
+    if {$east > 0 && $east < $strip_limit} {
+        row_blockage $x1 $y0 [$core xMax] $y1
+    }
+    if {$south > 0 && $south < $strip_limit} {
+        row_blockage $x0 [$core yMin] $x1 $y0
+    }
+    if {$north > 0 && $north < $strip_limit} {
+        row_blockage $x0 $y1 $x1 $corridor_bottom
+    }
+
+    # Gaps to the macros east and north
+    foreach other $macro_boxes {
+        set gap_x [expr {[$other xMin] - $x1}]
+        set low   [expr {max($y0, [$other yMin])}]
+        set high  [expr {min($y1, [$other yMax])}]
+        if {$gap_x > 0 && $gap_x < $strip_limit && $high > $low} {
+            row_blockage $x1 $low [$other xMin] $high
+        }
+        set gap_y [expr {[$other yMin] - $y1}]
+        set left  [expr {max($x0, [$other xMin])}]
+        set right [expr {min($x1, [$other xMax])}]
+        if {$gap_y > 0 && $gap_y < $strip_limit && $right > $left} {
+            row_blockage $left $y1 $right [$other yMin]
+        }
+    }
+}

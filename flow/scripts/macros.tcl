@@ -118,7 +118,7 @@ lassign [macro_size $sincos_a R0]   small_width small_height
 # North and south rows
 # -----------------------------------------------------------------------------
 
-# Each row holds a queue, a turned oscillator table and a template, from
+# Each row holds a queue, an oscillator table and a template, from
 # west to east, and the target table stands turned between the two queues at
 # the west end. The band between the rows holds the merge, the lanes and the
 # output stage, with every port-0 face opening onto it. The positions are
@@ -128,32 +128,37 @@ lassign [macro_size $sincos_a R0]   small_width small_height
 # could reach the band only through those channels.
 set west_strip 30.0
 
+# The south row stands on the core edge, raised by the grid rule above so
+# that its port-0 faces keep a clean routing cell. The gap of 5 to 7 um that
+# this leaves under each macro lies inside its halo and holds no row, and
+# the unused port-1 faces reach their ties and clock along it.
+set south_base [expr {$core_y0 + 1.0}]
+
 # Templates: port 0 into the band, port 1 north to a channel under the
 # corridor, and the port-1 address pins on the east face. Copy B has no
-# port-1 reader at three lanes, and its port-1 face keeps an edge channel
-# for the ties and the clock pin.
+# port-1 reader at three lanes, so it stands on the south edge.
 set template_x [expr {$core_x1 - $edge_channel - $big_width}]
 set north_top  [expr {$core_y1 - $corridor}]
 set template_x [place_sram $template_a R0 $template_x [expr {$north_top - $top_face - $big_height}] south]
-place_sram $template_b MX $template_x [expr {$core_y0 + $edge_channel}] north
+place_sram $template_b MX $template_x $south_base north
 
 # Queues: port 0 into the band, toward the merge, and port 1 tied off, so
 # that the due-time queue stands against the corridor and the info queue
-# against the south edge, where its three port-1 nets (two ties and the
-# clock) reach the face along the die margin. The height between the queues
+# on the south edge. The height between the queues
 # is then enough for the target table and both port-0 channels.
 set queue_x [expr {$core_x0 + $west_strip}]
 set queue_x [place_sram $queue_due R0 $queue_x [expr {$north_top - $big_height}] south]
-place_sram $queue_info MX $queue_x $core_y0 north
+place_sram $queue_info MX $queue_x $south_base north
 
-# Oscillator tables turned between the queues and the templates: port 0
-# faces the template, and port 1 faces west into a channel that takes lane
-# 1's read data down into the band. The channel to the template, which also
-# carries the template's port-1 nets down from the corridor, takes what is
-# left of the row.
+# Oscillator tables upright between the queues and the templates. Copy A's
+# top is level with the template's, so that its port 1 reaches lane 1
+# through the channel under the corridor, as the template's does, and copy
+# B stands on the south edge, as its port 1 is unused. Turned, the
+# tables stood 82 um taller and narrowed the band where the merge meets the
+# lanes. The channel to the template takes what is left of the row.
 set sincos_x [expr {$queue_x + $big_width + $top_face + $side_face + $side_face}]
-set sincos_x [place_sram $sincos_a R90 $sincos_x [expr {$north_top - $small_width}] south]
-place_sram $sincos_b MYR90 $sincos_x [expr {$core_y0 + $edge_channel}] north
+set sincos_x [place_sram $sincos_a R0 $sincos_x [expr {$north_top - $top_face - $small_height}] south]
+place_sram $sincos_b MX $sincos_x $south_base north
 
 # Target table turned between the queues, port 0 east into the band. Its
 # port-0 address pins face south across the info queue's channel, and the

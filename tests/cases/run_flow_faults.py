@@ -24,11 +24,13 @@ def main():
     parser.add_argument("--liberty", required=True, nargs="+")
     parser.add_argument("--faults", required=True, help="folder written by flow_faults.py")
     parser.add_argument("--growth-to-come", default="0.08", help="as the Makefile gives the floorplan check")
+    parser.add_argument("--pending", default="signoff/pending", help="as the Makefile gives the floorplan check")
     args = parser.parse_args()
 
     def floorplan(database=args.database, config=args.config):
         return run(["openroad", "-python", "-no_splash", "-exit", "flow/scripts/check_floorplan.py", database,
-                    "--config", config, "--outline", args.outline, "--growth-to-come", args.growth_to_come])
+                    "--config", config, "--outline", args.outline, "--growth-to-come", args.growth_to_come,
+                    "--pending", args.pending])
 
     def placed(database=args.database, sdc=args.sdc):
         return run(["openroad", "-no_splash", "-exit", "-threads", "4", "flow/scripts/check_placed.tcl"],
