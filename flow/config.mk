@@ -136,5 +136,17 @@ export ECHO_SYNTH_SDC         = $(SDC_FILE)
 # Routing
 # -----------------------------------------------------------------------------
 
+# Global routing leaves about 450 overflow after the tree, one or two
+# tracks in cells along the SRAMs' port-0 faces, whose routing cells have
+# no vertical capacity, and in the merge's part of the band. Thirty or a
+# hundred rounds, other layer shares and another grid origin did not clear
+# it (runs/floorplan_rework.rst), so the stage keeps its route and detailed
+# routing takes the rest.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The stage's repair after global routing reroutes its changes against the
+# kept overflow, and that incremental route ran for over half an hour
+# without an end (base-route-3). Timing is repaired after the tree and,
+# where needed, by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl

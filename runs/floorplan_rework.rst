@@ -225,14 +225,69 @@ top edges of the south row, whose routing cell has no capacity::
 
 Flush with the core edge, those top edges stood 1.08 um (queue and
 template) and 2.74 um (oscillator table) above the 6.9 um routing grid,
-against the 0.8 um that the other macros keep. The south row now stands on
-the core edge raised to that rule, by 5 to 7 um, which lies inside the
-macros' halo, so that no row is left under them. The gaps between each queue
+against the 0.8 um that the other macros keep. The south row was raised to
+that rule, by 5 to 7 um, which lies inside the macros' halo, so that no row
+is left under them (``base-route-2``). The routing cells along the top
+edges still had no vertical capacity, and the route came out at 474::
+
+    (621.0, 427.8) capacity:0 usage:2 overflow:2   u_echo_queue/_0572_ u_queue_info/net7900
+
+Of the 293 overflow in its last two-dimensional report, 114 lay in such
+cells along macro faces and 179 in the band's west part (x 600 to 800 um,
+y 500 to 900 um), where the merge and the queue control stand at 69% after
+the tree, one or two tracks over in cells of 13 to 16. The gaps between each queue
 and its oscillator table were also tried 30 um narrower (``ubn``), giving the channels
 beside the templates 30 um more, and the densest region stayed at 63.1%
 placed, so they were kept.
 
-7 Not checked
+7 Overflow after the tree
+========================
+
+The congestion map of ``base-route-2`` (the router's own heat map, cells
+over their capacity) put 80 of 194 full cells along the SRAMs' port-0 faces
+and 114 in the band, most of them at x 600 to 800 um, y 600 to 900 um, where
+the merge and the queue control stand. The trials below were probes on that
+tree database, or placements of the same floorplan taken to a probe.
+
++----------------+----------------------------------------------------+-----------+
+| Trial          | Change                                             | Overflow  |
++================+====================================================+===========+
+| base-route-2   | Flow settings (0.45, 0.35, 0.10, 0.10; 30 rounds)  | 474       |
++----------------+----------------------------------------------------+-----------+
+| probe a        | Layer shares 0.45, 0.35, 0, 0                      | 260       |
++----------------+----------------------------------------------------+-----------+
+| probe b        | Layer shares 0.35, 0.25, 0.05, 0.05                | 263       |
++----------------+----------------------------------------------------+-----------+
+| probe c        | Clock nets allowed on met2                         | 446       |
++----------------+----------------------------------------------------+-----------+
+| probe it100    | 100 rounds (stopped improving at 71)               | 461       |
++----------------+----------------------------------------------------+-----------+
+| probe origin   | Routing grid moved by half a cell                  | 647       |
++----------------+----------------------------------------------------+-----------+
+| probe cugr     | The other global router (``-use_cugr``)            | 46,916    |
++----------------+----------------------------------------------------+-----------+
+| pad            | Padding on the merge's and the queue control's     | 82 (as    |
+|                | cells before global placement                      | base)     |
++----------------+----------------------------------------------------+-----------+
+| rd             | Routability-driven global placement                | 215 at    |
+|                |                                                    | placement |
++----------------+----------------------------------------------------+-----------+
+| ntd            | Global placement without timing                    | setup WNS |
+|                |                                                    | -8.10 ns  |
++----------------+----------------------------------------------------+-----------+
+
+The global placer ignores instance padding (``pad`` placed exactly as
+``base``). Routability-driven placement inflated cells by 24% and packed
+the rest to 72.9% (``rd``), and without timing the merge's loop spread out
+of reach (``ntd``). Moving the grid made the faces worse, which confirms
+that the face overflow depends on where the macro edge falls in its routing
+cell. The route is therefore kept with its overflow (``-allow_congestion``)
+and detailed routing takes the rest (``base-route-3``). A wider halo above
+and below the SRAMs (12 um in place of 5, and 10 um beside them) did not
+clear the faces either: ``halo`` came to 424 after the tree, 248 of it on
+met4, which carries the SRAM pins and the grid's straps.
+
+8 Not checked
 =============
 
 Detailed routing was not run on ``fp1`` to ``fp9`` or ``d45``. The soft
@@ -240,3 +295,8 @@ blockages of ``fp9`` were tried from a working copy of ``floorplan.tcl``
 and are not in the repository, so that run cannot be rebuilt. The global
 routes of this record are probes with the flow's layer adjustments on a
 copy of the placed database, not the flow's global-route stage.
+The runs ``fb45``, ``ub45``, ``ubf``, ``ubn``, ``pad``, ``rd``, ``ntd`` and
+``halo`` were built from working copies of the floorplan scripts or with
+settings on the command line, and only ``ubf`` (as ``base``) is in the
+repository. The probes of section 7 were run outside the flow and wrote no
+database that the flow uses.

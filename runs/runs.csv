@@ -30,3 +30,14 @@ d55-route,RTL 436530 um2 scan chains,as d55-grt after the clock tree,global rout
 up45-grt,RTL 436530 um2 scan chains,as d45 oscillator tables upright,global route,0.00,0.00,,9832,,,floorplan_rework.rst
 fp10-grt,RTL 436530 um2 scan chains,as d45 blockages soft at 1% with taps kept,global route,-0.48,-0.48,,10877,,,floorplan_rework.rst
 cts-trials,RTL 436530 um2 scan chains,as fp2 builder settings default to H,clock tree (outside the flow),,,,,,,clock_tree_trials.rst
+fb45-grt,RTL 436530 um2 scan chains,as fp10 strips behind macros blocked (density raised to 0.55 by the placer),global route,0.00,0.00,,100,,541642,floorplan_rework.rst
+ub45-grt,RTL 436530 um2 scan chains,as fb45 oscillator tables upright,global route,0.00,0.00,,97,,541506,floorplan_rework.rst
+ub45-route,RTL 436530 um2 scan chains,as ub45-grt after the clock tree (non-default rules on),global route after the tree (1440 at iteration 25; rules stripped; stopped),,,,1440,,,floorplan_rework.rst
+ubf-grt,RTL 436530 um2 scan chains,as ub45 south row flush with the core edge,global route,0.00,0.00,,10,,542386,floorplan_rework.rst
+ubn-place,RTL 436530 um2 scan chains,as ubf queue to oscillator table gaps 30 um,detailed placement (densest region 63.1%),0.00,0.00,,,,,floorplan_rework.rst
+base-route-1,RTL 436530 um2 scan chains,ubf in the flow; tree without non-default rules,global route after the tree (not converged),-0.32,-2.13,,316,,,floorplan_rework.rst
+base-route-2,RTL 436530 um2 scan chains,as base-route-1 south row raised to the 6.9 um grid rule,global route after the tree (not converged),,,,474,,541880,floorplan_rework.rst
+pad-place,RTL 436530 um2 scan chains,as base padding on merge and queue control cells (ignored by the placer),global route probe at placement,0.00,0.00,,82,,541806,floorplan_rework.rst
+rd-place,RTL 436530 um2 scan chains,as base routability-driven global placement,global route probe at placement (densest region 72.9%),,,,215,,543649,floorplan_rework.rst
+ntd-place,RTL 436530 um2 scan chains,as base global placement without timing,detailed placement,-8.10,-14603.13,,,,,floorplan_rework.rst
+halo-cts,RTL 436530 um2 scan chains,as base halo 12 um above and below the SRAMs and 10 um beside them,global route probe after the tree,0.00,0.00,,424,,,floorplan_rework.rst
