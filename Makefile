@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = flow/sdc/echo_synth.sdc flow/scripts/outline.tcl flow/scripts
                    flow/scripts/route_layers.tcl flow/scripts/supply_pins.tcl
 PLACE_INPUTS     = flow/scripts/tie_padding.tcl flow/scripts/check_placed.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/scripts/post_cts.tcl
-ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl
 FINAL_INPUTS     =
 
 stage_hash = $(shell python3 flow/scripts/stage_hash.py --config flow/config.mk $(2) --previous "$(3)" -- $(4) || echo failed)
@@ -115,6 +115,7 @@ $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
 	$(call clear_from,6)
 	$(ORFS) do-final
+	$(ORFS) do-gds
 	touch $@
 
 # =============================================================================
@@ -146,6 +147,16 @@ check-placed:
 # Continuous integration: the flow through placement, which stops on its own
 # checks, then the floorplan targets.
 ci-flow: place check-floorplan
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+# The README's picture, drawn from the final database
+.PHONY: layout-image
+layout-image: final
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/6_final.odb IMAGE_FILE=doc/images/routed.png \
+	    openroad -no_splash -exit flow/scripts/layout_image.tcl
 
 # =============================================================================
 # Emission merge alone

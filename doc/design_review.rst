@@ -36,16 +36,17 @@ flow run that covers it. Runs named here are in the testbench or under
 |      | overwritten by its write-back     |          | for the walk to end                |                               |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | R5   | Macro pin faces misstated; a      | Serious  | Faces tabled from the LEFs,        | CI floorplan check (pass);    |
-|      | bottom face of 74 pins on a 20 um |          | channels sized from pins, unused   | global route: 117 overflow at |
-|      | channel cannot route              |          | ports held with tied addresses     | 0.55 density, not converged   |
-|      |                                   |          |                                    | at 0.45 or after the tree:    |
-|      |                                   |          |                                    | open (run record *floorplan   |
-|      |                                   |          |                                    | rework*)                      |
+|      | bottom face of 74 pins on a 20 um |          | channels sized from pins, unused   | global route at placement: 10 |
+|      | channel cannot route              |          | ports held with tied addresses,    | overflow (run ``ubf``); after |
+|      |                                   |          | strips behind macros blocked       | the tree 474 along the port-0 |
+|      |                                   |          |                                    | faces and in the merge's band |
+|      |                                   |          |                                    | (run ``base``): open          |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
-| R6   | All logic in one band reaches 80  | Serious  | Table moved out of the band's      | Placement at 0.45: 64.8%      |
-|      | to 85% density after growth       |          | path, dead-end channels blocked;   | densest region projected      |
-|      |                                   |          | every region below 65% by the      | (pass). Routability at that   |
-|      |                                   |          | project's utilization script       | density: overflow, open       |
+| R6   | All logic in one band reaches 80  | Serious  | Table moved out of the band's      | Placement: 62.9% densest      |
+|      | to 85% density after growth       |          | path, oscillator tables upright,   | region, 66.9% projected; one  |
+|      |                                   |          | strips behind macros blocked; the  | channel region 80.7% after    |
+|      |                                   |          | two channels beside the templates  | the tree (run ``base``):      |
+|      |                                   |          | hold logic                         | open, listed in pending       |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | R7   | Stepping B's budgets are shadowed | Serious  | Stepping B's own limits file comes | Fault entry of the stepping B |
 |      | by the locked base budgets        |          | ahead of the locked one            | configuration (open)          |

@@ -149,4 +149,16 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 # where needed, by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# Antenna repair reroutes its diodes incrementally against the kept
+# overflow, and after inserting 1,503 diodes it ran for over a quarter of an
+# hour without an end (base-route-5), as the stage's repair did. Both
+# repairs are left to a scripted step on the routed database, and the
+# antenna check stays open until then.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed routing came down to 64 violations in ten rounds and then held
+# there at six minutes a round (base-route-6), so it stops after ten and
+# the rest is left to the checks.
+export DETAILED_ROUTE_END_ITERATION = 10

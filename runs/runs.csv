@@ -41,3 +41,7 @@ pad-place,RTL 436530 um2 scan chains,as base padding on merge and queue control 
 rd-place,RTL 436530 um2 scan chains,as base routability-driven global placement,global route probe at placement (densest region 72.9%),,,,215,,543649,floorplan_rework.rst
 ntd-place,RTL 436530 um2 scan chains,as base global placement without timing,detailed placement,-8.10,-14603.13,,,,,floorplan_rework.rst
 halo-cts,RTL 436530 um2 scan chains,as base halo 12 um above and below the SRAMs and 10 um beside them,global route probe after the tree,0.00,0.00,,424,,,floorplan_rework.rst
+base-route-3,RTL 436530 um2 scan chains,base; global route kept with its overflow,global route (incremental route after repair without end; stopped),-9.41,-426.91,,474,,,first_route.rst
+base-route-4,RTL 436530 um2 scan chains,as base-route-3 without the stage's repair,global route (GRT-0116 on the incremental route after recover_power),,,,474,,,first_route.rst
+base-route-5,RTL 436530 um2 scan chains,as base-route-4 with -allow_congestion kept on incremental routes,global route (antenna repair reroute without end; stopped),,,,474,,,first_route.rst
+base-route-6,RTL 436530 um2 scan chains,as base-route-5 without antenna repair,detailed route (64 violations from round 10; stopped in round 12),,,,474,64,,first_route.rst
