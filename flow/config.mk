@@ -140,8 +140,8 @@ export ECHO_SYNTH_SDC         = $(SDC_FILE)
 # tracks in cells along the SRAMs' port-0 faces, whose routing cells have
 # no vertical capacity, and in the merge's part of the band. Thirty or a
 # hundred rounds, other layer shares and another grid origin did not clear
-# it (runs/floorplan_rework.rst), so the stage keeps its route and detailed
-# routing takes the rest.
+# it (Run record: floorplan rework for global routing, section 7), so the
+# stage keeps its route and detailed routing takes the rest.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The stage's repair after global routing reroutes its changes against the
 # kept overflow, and that incremental route ran for over half an hour

@@ -45,3 +45,4 @@ base-route-3,RTL 436530 um2 scan chains,base; global route kept with its overflo
 base-route-4,RTL 436530 um2 scan chains,as base-route-3 without the stage's repair,global route (GRT-0116 on the incremental route after recover_power),,,,474,,,first_route.rst
 base-route-5,RTL 436530 um2 scan chains,as base-route-4 with -allow_congestion kept on incremental routes,global route (antenna repair reroute without end; stopped),,,,474,,,first_route.rst
 base-route-6,RTL 436530 um2 scan chains,as base-route-5 without antenna repair,detailed route (64 violations from round 10; stopped in round 12),,,,474,64,,first_route.rst
+base,RTL 436530 um2 scan chains,ubf; route kept with 474 overflow; ten detailed-route rounds; no repair after global routing,signoff run on the routed layout,-11.41,-483.80,-0.41,474,64,572754,first_route.rst

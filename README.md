@@ -7,7 +7,7 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
 The datasheet is in `doc/`: the specification (`doc/specification.rst`), the
 ports, registers and ordering rules (`doc/interface.rst`), the floorplan
@@ -16,39 +16,55 @@ that decided something are recorded in `runs/`.
 
 ## Status
 
-The block is **not signed off**, and it does not route yet. The RTL, the
-reference model, the bench (with coverage and mutants), scan insertion with
-eight stitched chains, the clock tree and the flow through global routing
-are in place. The floorplan was reworked so that global routing nearly
-converges (`runs/floorplan_rework.rst`), but the setting that keeps every
-region under the density rule still overflows, and the one that routes best
-did not converge after the clock tree. Detailed routing, the GDS and the
-full `signoff run` have not been made, so every layout, power, IR and
-sign-off timing check is open, and `signoff/pending` is not written yet.
-The RTL is not frozen.
+The block is **not signed off**. It is routed to GDS (run `base`), and the
+full `signoff run` of that layout lists every failure in `signoff/pending`
+with its figure and cause. Function, equivalence, crossings, structure,
+placement, macros, grid, power, IR drop, LVS and the SDC checks pass. The
+open items, recorded in the run records *Floorplan rework for global
+routing*, *Clock tree trials* and *First route to GDS*, are these:
 
-Flow figures name their run in `runs/runs.csv`. `fp10` is the committed
-configuration (`make place`); `d55` was built with the blockages still
-hard and `PLACE_DENSITY=0.55` on the command line (`runs/floorplan_rework.rst`). Bench, coverage and mutant
-figures come from `signoff run signoff/echo_synth.toml --only
-lock,design,bench,coverage,mutants` on this commit.
+- Global routing after the tree keeps 474 overflow, along the SRAMs'
+  port-0 faces and in the merge's part of the band, and detailed routing
+  is started from it against the usual rule. It stops after ten rounds
+  with 64 router markers, all on met4 at the turned target table's pins,
+  where the DRC deck also finds 127 width and spacing markers.
+- The repairs after global routing (timing, slew and antennas) do not
+  finish against the kept overflow and are skipped. Nets detoured around
+  the congested mouth of the channel beside copy B of the template leave
+  setup at -11.4 ns at ss, 1,162 pins over the slew limit and 590 nets
+  over the antenna rules.
+- Clock insertion delay is 3.67 to 7.78 ns at ss against 3.5 ns, and port
+  registers stand 2.29 ns from their mean. The idle-power ratio is 19.7%
+  against 15%, 5.1 mW of it in the tree.
+- Eleven 100 um regions of the final layout are denser than 65%, the
+  densest 80.7%.
+
+Flow figures name their run in `runs/runs.csv`; `base` is the committed
+configuration, built by `make final`. Bench, coverage and mutant figures
+come from `signoff run signoff/echo_synth.toml --only
+lock,design,bench,coverage,mutants`, and the layout and timing figures
+from the full `signoff run` of the routed `base` layout (flow settings of commit 47dd34d).
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, placed, scan chains, 5% OCV, 0.36 ns | 12.0 ns | WNS -0.48 ns, TNS -0.48 ns | `fp10` placement |
-| Core clock after the tree and repair, ss | 12.0 ns | WNS -2.06 ns, TNS -11.0 ns (clock-gate enables) | `d55` tree |
-| Clock insertion delay, ss, gates included | at most 3.5 ns | 3.63 to 5.98 ns, mean 4.50 ns (estimated parasitics) | `d55` tree, `make clock-report` |
+| Core clock at ss_100C_1v60, placed, scan chains, 5% OCV, 0.36 ns | 12.0 ns | WNS 0.00 ns (flow report); `signoff run --early` passes | `base` placement |
+| Core clock at ss after routing, extracted | 12.0 ns | setup WNS -11.41 ns, 429 of 16,166 endpoints; hold WNS -0.41 ns, 39 endpoints | `base`, `signoff run` |
+| Hold at ff_n40C_1v95 after routing | 0 ns | WNS -0.23 ns, 87 endpoints | `base`, `signoff run` |
+| Clock insertion delay, ss, gates included | at most 3.5 ns | 3.67 to 7.78 ns, mean 4.78 ns (routed, extracted) | `base`, `make clock-report` |
 | Planned size | about 36,000 cells | 58,728 cells at LANES = 3 | `make synth` |
 | Largest walk, 32 targets | at most 96 cycles | 77 cycles | bench, all runs |
 | Echo latency, every run | at most 12, one value | 10 in every run | bench, all runs |
 | Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | bench `workload` |
 | Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `make check` |
-| Utilization as placed | 46% | 41.6% placed, 44.2% with tree and repair to come | `fp10` |
-| Region density | below 65% | 60.4% densest 100 um region, 64.2% projected | `fp10` |
-| Global route | no overflow | 10,877 overflow (`fp10`); 117 (`d55`, 66.9% projected density); not converged after the tree (`d55`) | probes in `runs/` |
-| Idle power ratio, ss | at most 15% | 20.1% (tree database, estimated parasitics, not routed) | `fp4-cts`, `make idle-power` |
-| Static IR drop | at most 2% per rail | not routed yet | |
+| Utilization | 46% at the outline | 32.9% synthesized, 43.2% routed | `base`, `make utilization` |
+| Region density | below 65% | 80.7% densest 100 um region routed, 11 regions over | `base`, `make utilization` |
+| Global route | no overflow | 474 after the tree (10 at placement, `ubf`) | `base` |
+| Detailed route | no violation | 64 router markers (turned table's met4 pins) | `base`, `signoff run` |
+| Idle power ratio, ss, standard cells | at most 15% | 19.7% (7.75 of 39.43 mW, extracted) | `base`, `make idle-power` |
+| Static IR drop | at most 2% per rail | 0.40% vccd1, 0.41% vssd1 (SRAMs at 4 mW each, estimate) | `base`, `signoff run` |
+| DRC | clean | 127 markers (126 m4.1, 1 m4.2) at the turned table's met4 pins | `base`, `signoff run` |
+| LVS | clean | clean (SRAMs as black boxes) | `base`, `signoff run` |
 
 ## Cells by unit
 
@@ -72,6 +88,17 @@ form, mapped for speed, which is why they exceed the first estimate.
 | Wrappers and top | 600 | 7,694 |
 | Total | 58,728 | 436,583 |
 
+
+## RTL freeze
+
+The RTL is frozen at commit 95da34a (`rtl/`, `design.json`), the RTL that
+every run of `runs/` since the floorplan rework has used. The first route
+and sign-off called for no RTL change: the clock-gate enables have 1.9 ns
+or more with ideal clocks (run record *Clock tree trials*, section 3), and the open items
+above lie in the floorplan, the tree and the router. From here an RTL change
+needs a reason from a report, a review or a failing test, recorded in
+`runs/` or in the commit message.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off of
@@ -79,6 +106,7 @@ this block: only `SIGNOFF PASS` from it is signed off. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, Python 3 with pytest, and the sky130A kit in
 `$PDK_ROOT` with its SRAM macros.
+
 
 ## Use
 
@@ -92,25 +120,25 @@ with its own checks (which stop on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 floorplan check (utilization, region density, keep-outs, pin sides, macro
 orientations, channels and the scan chains), and `signoff run --early` on
-the placed database. It took 17 minutes on 8 threads from a clean clone
-with an empty HOME (`.ci/run` at commit d6ada0d). `make place`, `cts`,
-`route` and `final` build the flow stage by stage, each restarting from
-the first stage whose inputs changed in content; `build/` holds every result and is not committed.
+the placed database. `make place`, `cts`, `route` and `final` build the
+flow stage by stage, each restarting from the first stage whose inputs
+changed in content; `build/` holds every result and is not committed.
 `make check-faults` shows each flow check failing on a planted fault.
 `python3 tests/gen_cases.py` regenerates the bench's cases in `tests/cases/`
-from the reference model.
+from the reference model, and `make layout-image` draws the picture above
+from the final database.
 
 `make signoff` builds everything to GDS and runs the whole `signoff run`,
 then the project's own checks, each of which has been seen failing on a bad
-input:
+input. A failing own check whose target stands in `signoff/pending` (as
+`clock_report`, say) is reported as a listed miss, and a listed one that
+passes fails, as `signoff` treats its own rows. The floorplan check reads
+its misses the same way.
 
-| Target | Script | What it measures |
-|---|---|---|
-| `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset |
-| `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist |
-| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner; fails over 3.5 ns at ss |
-| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um |
-| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% |
-
-These have run on the placed and clock-tree databases of this work, not on a
-final layout, which does not exist yet.
+| Target | Script | What it measures | Result on `base` |
+|---|---|---|---|
+| `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | pass |
+| `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | pass, 8 chains |
+| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner; fails over 3.5 ns at ss | listed miss: 7.78 ns at ss |
+| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | 43.2%, 11 regions over 65% |
+| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | listed miss: 19.7% |
