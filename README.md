@@ -120,7 +120,9 @@ with its own checks (which stop on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 floorplan check (utilization, region density, keep-outs, pin sides, macro
 orientations, channels and the scan chains), and `signoff run --early` on
-the placed database. `make place`, `cts`, `route` and `final` build the
+the placed database. It took 16 minutes on 8 threads from a clean clone
+with an empty HOME (`.ci/run` at commit 47dd34d, beside other runs). `make
+place`, `cts`, `route` and `final` build the
 flow stage by stage, each restarting from the first stage whose inputs
 changed in content; `build/` holds every result and is not committed.
 `make check-faults` shows each flow check failing on a planted fault.
