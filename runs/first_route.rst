@@ -112,6 +112,11 @@ check stands in ``signoff/pending``.
 | drc          | 126 m4.1 and 1 m4.2 markers at the turned table's met4 pins   |
 +--------------+---------------------------------------------------------------+
 
+A second full run with ``--record`` wrote ``runs/signoff.csv`` and ended
+SIGNOFF FAIL: its pending list was read before the drc row was added, so
+drc counted as a failure and routing, antenna, slack, clocks and
+electrical as open. No full run has read the present list.
+
 The project's own checks on the same layout (``make own-checks``): the
 four-state simulation and the scan flush through all eight chains pass;
 the clock report reads 3.67 to 7.78 ns at ss (mean 4.78 ns, the latest at
