@@ -39,9 +39,9 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/scripts/sram_views.py
 FLOORPLAN_INPUTS = flow/sdc/echo_synth.sdc flow/scripts/outline.tcl flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/scan_replace.tcl \
                    flow/scripts/pins.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
                    flow/scripts/route_layers.tcl flow/scripts/supply_pins.tcl
-PLACE_INPUTS     = flow/scripts/tie_padding.tcl flow/scripts/check_placed.tcl flow/scripts/scan_stitch.tcl
+PLACE_INPUTS     = flow/scripts/output_register.tcl flow/scripts/tie_padding.tcl flow/scripts/check_placed.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/scripts/post_cts.tcl
-ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl
+ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
 FINAL_INPUTS     =
 
 stage_hash = $(shell python3 flow/scripts/stage_hash.py --config flow/config.mk $(2) --previous "$(3)" -- $(4) || echo failed)

@@ -97,6 +97,10 @@ export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# The sample bus register is placed and fixed at the mouth of the north
+# gap before the placer runs, for stepping B (output_register.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/output_register.tcl
+
 # improve_placement stops with "bad optional access" on this floorplan,
 # though check_placement finds the legalized placement clean.
 export ENABLE_DPO             = 0
@@ -122,10 +126,14 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_placed.tcl
 # The tree's nets take no non-default rule: double spacing on the roots of
 # the 76 gated subtrees crowded the channels beside the macros, and global
 # routing then stripped the rule net by net (run ub45-route).
+#
+# No dummy loads: the builder hung 313 inverters (5,100 um2) on its leaves
+# to even out their loads, and the hold repair behind them needed 943
+# buffers against 715 without (Run record: density after the tree).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
                                 -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
                                 -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
-                                -apply_ndr none
+                                -apply_ndr none -dont_use_dummy_load
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/tie_padding.tcl
@@ -145,10 +153,11 @@ export ECHO_SYNTH_SDC         = $(SDC_FILE)
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The stage's repair after global routing reroutes its changes against the
 # kept overflow, and that incremental route ran for over half an hour
-# without an end (base-route-3). Timing is repaired after the tree and,
-# where needed, by ECO on the routed database.
+# without an end (base-route-3). post_global_route.tcl repairs on the global
+# route's parasitics instead and then routes the whole design again.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # Antenna repair reroutes its diodes incrementally against the kept
 # overflow, and after inserting 1,503 diodes it ran for over a quarter of an

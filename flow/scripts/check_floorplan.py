@@ -25,6 +25,7 @@ MACRO_HALO_UM = 5.0
 CORRIDOR_UM = 60.0
 CORRIDOR_DENSITY = 0.20
 REGION_DENSITY = 0.65
+SAMPLE_REGISTER_REACH_UM = 40.0
 
 # Channel in front of a macro face that carries nets: bottom face, top face
 # and side faces (names as in the unturned macro).
@@ -220,6 +221,41 @@ def check_keepouts(report, block):
     share = cells / rows if rows else 1.0
     report.check("north corridor blockage", bool(blockages), f"{len(blockages)} blockages over the corridor")
     report.check("north corridor density", share <= CORRIDOR_DENSITY, f"{100 * share:.1f} % (at most {100 * CORRIDOR_DENSITY:.0f} %)")
+
+
+def check_sample_register(report, block):
+    """Every flop behind a sample bus port stands at the mouth of the gap
+    between the north oscillator table and template, and is fixed there."""
+    gap_macros = {unit: inst.getBBox() for inst in macros_of(block)
+                  for unit in ("u_sincos_a", "u_template_a") if unit in inst.getName()}
+    if len(gap_macros) != 2:
+        report.check("sample register at the north gap", False, f"gap macros found: {sorted(gap_macros)}")
+        return
+    table, template = gap_macros["u_sincos_a"], gap_macros["u_template_a"]
+    reach = int(SAMPLE_REGISTER_REACH_UM * block.getDbUnitsPerMicron())
+    x0, x1 = table.xMax(), template.xMin()
+    y1 = min(table.yMin(), template.yMin())
+    flops, away, loose = 0, [], []
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("sample_") or bterm.getNet() is None:
+            continue
+        drivers = [iterm.getInst() for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()]
+        # An output buffer may stand between the flop and the port.
+        while len(drivers) == 1 and is_buffer(drivers[0]):
+            drivers = [iterm.getInst() for iterm in drivers[0].findITerm("A").getNet().getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getMaster().isSequential():
+            away.append(f"{bterm.getName()} not driven by a flop")
+            continue
+        flop = drivers[0]
+        flops += 1
+        box = flop.getBBox()
+        if box.xMin() < x0 or box.xMax() > x1 or box.yMax() > y1 or box.yMin() < y1 - reach:
+            away.append(f"{flop.getName()} at ({microns(block, box.xMin()):.0f}, {microns(block, box.yMin()):.0f})")
+        if flop.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            loose.append(flop.getName())
+    report.check("sample register at the north gap", flops == 49 and not away and not loose,
+                 f"{flops} flops within {SAMPLE_REGISTER_REACH_UM:g} um under the gap, fixed"
+                 + (f", away: {away[:2]}" if away else "") + (f", not fixed: {loose[:2]}" if loose else ""))
 
 
 def check_pins(report, block):
@@ -484,6 +520,7 @@ def main():
     check_utilization(report, block, config, args.outline, args.growth_to_come, args.bin)
     check_keepouts(report, block)
     check_pins(report, block)
+    check_sample_register(report, block)
     check_macros(report, block)
     check_channels(report, block)
     check_chains(report, block)

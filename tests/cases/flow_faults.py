@@ -40,6 +40,17 @@ def pin_on_wrong_edge(block):
     odb.dbBox_create(bpin, layer, 0, y0, width, y1)
 
 
+def sample_register_by_the_pins(block):
+    """One sample bus flop moved back to the east pins."""
+    flop = next(iterm.getInst() for iterm in block.findBTerm("sample_q[5]").getNet().getITerms() if iterm.isOutputSignal())
+    while flop.findITerm("A") is not None:
+        flop = next(iterm.getInst() for iterm in flop.findITerm("A").getNet().getITerms() if iterm.isOutputSignal())
+    core = block.getCoreArea()
+    flop.setPlacementStatus("PLACED")
+    flop.setLocation(core.xMax() - um(block, 30.0), flop.getLocation()[1] - um(block, 300.0))
+    flop.setPlacementStatus("FIRM")
+
+
 def turned_queue(block):
     """The due-time queue mirrored, so its port-0 face points away from the merge."""
     inst = macro(block, "u_queue_due")
@@ -97,6 +108,7 @@ def broken_chain(block):
 
 DATABASE_FAULTS = [
     ("pin_on_wrong_edge", pin_on_wrong_edge, "floorplan", "pin sides by interface"),
+    ("sample_register_by_the_pins", sample_register_by_the_pins, "floorplan", "sample register at the north gap"),
     ("turned_queue", turned_queue, "floorplan", "macro orientations"),
     ("cell_in_halo", cell_in_halo, "floorplan", "macro halos"),
     ("narrow_channel", narrow_channel, "floorplan", "channel depth by face"),
