@@ -16,8 +16,11 @@ queue memories stand at the west end of the rows with the target table
 turned between them, its port 0 facing east, so that the updater, the queue
 control and the merge meet the three memories at the band's west end. Each
 lane pair's template and oscillator table stand over or under the band
-that holds its lanes, and the output stage ends the band by the east pins.
-The corridor stays free for the stepping B sample bus, which will leave the
+that holds its lanes, and the output stage lies in the band's east half.
+The sample bus register stands at the mouth of the gap between the north
+oscillator table and template (section 6.1), from where it reaches the east
+pins of stepping A and the north-west pins of stepping B. The corridor
+stays free for the stepping B sample bus, which will leave the
 band through the channel between the north row's oscillator table and
 template.
 
@@ -302,6 +305,20 @@ stray cell there.
 | table)                               | port-1 nets                             |
 +--------------------------------------+-----------------------------------------+
 
+6.1 Sample bus register
+-----------------------
+
+``output_register.tcl`` places the 49 flops that drive the sample bus
+before global placement and fixes them, so that the placer draws their
+fan-in towards them and no later step moves them. They stand in seven rows
+of seven in the band under the gap between ``u_sincos_a`` and
+``u_template_a``, 6 um inside the gap's edges and 6 um below the lower of
+the two macros (x 1264 to 1360 um, top row at 954.7 um in run ``base``).
+Each flop keeps one free site on its east side, where repair may widen it
+to the next drive strength. Stepping B reroutes the bus from there through
+the gap and the corridor to the north-west pins, and leaves the flops in
+place.
+
 7 Checks
 ========
 
@@ -311,7 +328,8 @@ overall and in regions of 100 um, each against the row area it holds.
 settings to the floorplan: routing layers met1 to met4, the outline and its
 derivation from the synthesized area, the utilization and region density
 with the tree and repair still to come (8% of the synthesized area), the
-halos and the corridor, the pin edges by interface, the macro orientations
+halos and the corridor, the pin edges by interface, the sample bus
+register at the gap (every flop within 40 um below it and fixed), the macro orientations
 and grid rules, each face's channel depth and tracks, and the scan chains.
 The projected density of every region should stay below 65%, since
 sky130hd on met1 to met4 routes clean at 68% and not at 74%. This is not

@@ -93,13 +93,15 @@ export MAX_ROUTING_LAYER   = met4
 # the two channels between the oscillator tables and the templates hold
 # every cell. That area takes a uniform density of 0.55 at least, and the
 # densest 100 um region then stands at 62.6% placed (run ubf).
-export PLACE_DENSITY          = 0.55
+export PLACE_DENSITY          = 0.53
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# The sample bus register is placed and fixed at the mouth of the north
-# gap before the placer runs, for stepping B (output_register.tcl).
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/output_register.tcl
+# Before the placer runs, the sample bus register is placed and fixed at
+# the mouth of the north gap, for stepping B (output_register.tcl), and the
+# flops of small gated groups take their widest drive strength, which they
+# give back before the tree (tree_reserve.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
 
 # improve_placement stops with "bad optional access" on this floorplan,
 # though check_placement finds the legalized placement clean.
@@ -136,7 +138,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_o
                                 -apply_ndr none -dont_use_dummy_load
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/tie_padding.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export ECHO_SYNTH_SDC         = $(SDC_FILE)
 

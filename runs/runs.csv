@@ -46,3 +46,14 @@ base-route-4,RTL 436530 um2 scan chains,as base-route-3 without the stage's repa
 base-route-5,RTL 436530 um2 scan chains,as base-route-4 with -allow_congestion kept on incremental routes,global route (antenna repair reroute without end; stopped),,,,474,,,first_route.rst
 base-route-6,RTL 436530 um2 scan chains,as base-route-5 without antenna repair,detailed route (64 violations from round 10; stopped in round 12),,,,474,64,,first_route.rst
 base,RTL 436530 um2 scan chains,ubf; route kept with 474 overflow; ten detailed-route rounds; no repair after global routing,signoff run on the routed layout,-11.41,-483.80,-0.41,474,64,572754,first_route.rst
+cE,RTL 436530 um2 scan chains,base (first route) placement; committed tree,tree (trial),,,,,,,density_after_tree.rst
+cD,RTL 436530 um2 scan chains,cE without dummy loads,tree (trial),,,,,,,density_after_tree.rst
+cB,RTL 436530 um2 scan chains,cD with clkbuf_4 and clkbuf_8 only,tree (trial),,,,,,,density_after_tree.rst
+cF,RTL 436530 um2 scan chains,cD without insertion-delay balancing,tree (trial),,,,,,,density_after_tree.rst
+cR,RTL 436530 um2 scan chains,cD with one buffer for each small gated group,tree (trial),,,,,,,density_after_tree.rst
+orp,RTL 436530 um2 scan chains,sample register at the north gap; channels held to 45%,detailed placement,0.53,0.00,,,,,density_after_tree.rst
+cT,RTL 436530 um2 scan chains,orp; tree without dummy loads or small-group root buffers,tree (trial),,,,,,,density_after_tree.rst
+orq,RTL 436530 um2 scan chains,sample register at the north gap; no channel limit,detailed placement,0.49,0.00,,,,541491,density_after_tree.rst
+cU,RTL 436530 um2 scan chains,orq; tree without dummy loads or small-group root buffers,tree (trial),,,,,,,density_after_tree.rst
+nw,RTL 436530 um2 scan chains,orq with weight 8 on the small gated nets,detailed placement (same as orq),0.49,0.00,,,,541491,density_after_tree.rst
+grx,RTL 436530 um2 scan chains,base (first route) tree; repair on the global route then a second global route,global route,,,,355,,,density_after_tree.rst

@@ -7,8 +7,9 @@
 # in the band at that gap's mouth. From there it reaches the east pins of
 # the base and the north-west pins of stepping B alike. The flops are placed
 # before global placement and fixed, so that the placer pulls their fan-in
-# towards them and no later step moves them. Each flop keeps one free site
-# on its east side, where repair may widen it to the next drive strength.
+# towards them and no later step moves them. Each flop keeps room on its
+# east side for the widest drive strength of its kind, to which repair may
+# size it.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -97,6 +98,20 @@ foreach row [$block getRows] {
 }
 set rows [lsort -integer -decreasing -index 0 $rows]
 
+# Widest drive strength of a cell's kind, in database units
+proc widest_variant {master} {
+    regsub {_[0-9]+$} [$master getName] {} kind
+    set width [$master getWidth]
+    foreach library [[ord::get_db] getLibs] {
+        foreach other [$library getMasters] {
+            if {[regexp "^${kind}_\\d+\$" [$other getName]]} {
+                set width [expr {max($width, [$other getWidth])}]
+            }
+        }
+    }
+    return $width
+}
+
 # Flops by port name, so that each bit pair stands side by side
 set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
 set placed 0
@@ -109,7 +124,7 @@ foreach entry $rows {
     set orient [$row getOrient]
     while {$placed < [llength $flops]} {
         set inst  [lindex $flops $placed]
-        set width [expr {[[$inst getMaster] getWidth] + $site}]
+        set width [widest_variant [$inst getMaster]]
         set height [[$inst getMaster] getHeight]
         if {$x + $width > $x_end} break
         if {[blocked $x $y [expr {$x + $width}] [expr {$y + $height}] $obstacles]} {

@@ -8,9 +8,10 @@
 set_dft_config -clock_mixing no_mix
 scan_replace
 
+set block [ord::get_db_block]
 set plain 0
 set scan  0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__s?e?df} $master]} {
         if {[regexp {^sky130_fd_sc_hd__s} $master]} {
@@ -24,6 +25,53 @@ puts "scan_replace: $scan scan flops, $plain plain flops left"
 if {$plain > 0} {
     error "scan_replace.tcl: $plain flops have no scan equivalent"
 }
+
+# -----------------------------------------------------------------------------
+# Single-output scan flops
+# -----------------------------------------------------------------------------
+
+# scan_replace takes the scan flops with both outputs (sdfrbp, sedfxbp) for
+# flops that use only Q, and ignores set_dont_use. Their Q-only twins are
+# 11% and 6% smaller, which in the target state's registers is 4 points of
+# region density. The instance cannot change its master in place, since the
+# pin counts differ, so each is built anew under its own name.
+set db [ord::get_db]
+set single 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(sdfrbp|sedfxbp|sdfxbp|sdfsbp)_(\d+)$} $master -> kind size]} {
+        continue
+    }
+    set inverted [$inst findITerm Q_N]
+    if {$inverted ne "NULL" && [$inverted getNet] ne "NULL"} {
+        continue
+    }
+    set twin [$db findMaster sky130_fd_sc_hd__[string range $kind 0 end-2]tp_$size]
+    if {$twin eq "NULL"} {
+        error "scan_replace.tcl: no single-output twin of $master"
+    }
+
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    $inst rename ${name}_replaced
+    set new_inst [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        if {$pin eq "Q_N"} continue
+        set new_pin [$new_inst findITerm $pin]
+        if {$new_pin eq "NULL"} {
+            error "scan_replace.tcl: $twin has no pin $pin"
+        }
+        $new_pin connect $net
+    }
+    odb::dbInst_destroy $inst
+    incr single
+}
+puts "scan_replace: $single flops rebuilt with a single output"
 
 # -----------------------------------------------------------------------------
 # Scan pins until the chains are stitched
