@@ -91,8 +91,9 @@ export MAX_ROUTING_LAYER   = met4
 
 # The strips behind the macros are blocked (floorplan.tcl), so the band and
 # the two channels between the oscillator tables and the templates hold
-# every cell. That area takes a uniform density of 0.55 at least, and the
-# densest 100 um region then stands at 62.6% placed (run ubf).
+# every cell. With single-output scan flops that area takes a uniform
+# density of 0.53 at least, and the densest 100 um region then stands at
+# 63.4% placed (run r53).
 export PLACE_DENSITY          = 0.53
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl

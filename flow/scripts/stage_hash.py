@@ -21,7 +21,9 @@ def config_sections(path):
             title = lines[index + 1].lstrip("#").strip()
             index += 3
             continue
-        sections[title] = sections.get(title, "") + lines[index] + "\n"
+        # Comments and blank lines change no setting.
+        if lines[index].strip() and not lines[index].lstrip().startswith("#"):
+            sections[title] = sections.get(title, "") + lines[index] + "\n"
         index += 1
     return sections
 
