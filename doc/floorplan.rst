@@ -345,11 +345,13 @@ shows each of these checks failing on a fault of its kind.
 8 Open
 ======
 
-Four 100 um regions project above 65% at placement (run ``base``: 62.9%
-placed, 66.9% to come). They lie against the SRAMs' port-0 faces and in the
-merge's part of the band, where timing-driven placement gathers the SRAM
-interfaces and the head registers. After the tree, the channel beside copy
-B of the template reached 80.7%, where the 64 per-target clock gates and
-their buffers join the target state's registers. Global routing after the
-tree leaves about 450 overflow in those same places, and detailed routing
-is started from it (*Run record: floorplan rework for global routing*).
+Every 100 um region stays below 65% at placement (run ``base``: 63.4%
+placed). After the tree and the repairs, four regions exceed it, the
+densest 68.6% in the south channel's west half, where the target state's
+flops, their 64 clock gates and the gates' leaf buffers stand. The tree
+no longer takes dummy loads or a root buffer on a small gated group, the
+scan flops are the single-output kind, and the small groups' flops hold
+room for their leaf buffers through placement (*Run record: density after
+the tree*). Global routing after the repair keeps about 300 overflow, and
+detailed routing is started from it (*Run record: floorplan rework for
+global routing*).

@@ -137,7 +137,93 @@ stage's incremental repair. On the old ``base`` tree database (run
 The whole step took ten minutes. Setup repair stopped at about -0.57 ns
 (``RSZ-0062``), read on the first route's parasitics.
 
-6 Not checked
+6 Smaller flops and room for the tree
+=====================================
+
+OpenROAD's ``scan_replace`` took the scan flops with both outputs (sdfrbp,
+sedfxbp) for flops that use only Q, and it ignores ``set_dont_use``.
+``scan_replace.tcl`` now rebuilds those 5,156 flops as their Q-only twins
+(sdfrtp, 11% smaller; sedfxtp, 6% smaller), which took 16,000 um2 off the
+placed area and the placer's minimum feasible density from 0.55 to 0.53.
+``PLACE_DENSITY`` follows it. The leaf buffers of the small gated groups
+still landed among their flops, so ``tree_reserve.tcl`` places those 1,310
+flops at the widest drive strength of their kind (sdfrtp_4, 3.75 um2 more
+each) and gives them back their own before the tree, which leaves room
+where the buffers go.
+
++----------+--------------------------------+---------+---------+---------+---------+
+| Run      | Change                         | Densest | Densest | Regions | Placed  |
+|          |                                | placed  | after   | > 65%   | WNS     |
+|          |                                |         | tree    |         | (ns)    |
++==========+================================+=========+=========+=========+=========+
+| ``orq``  | Sample register only           | 64.7%   | 72.7%   | 9       | +0.49   |
++----------+--------------------------------+---------+---------+---------+---------+
+| ``fs``   | Q-only scan flops              | 63.4%   | 72.4%   | 5       | +0.32   |
++----------+--------------------------------+---------+---------+---------+---------+
+| ``r53``  | fs, density 0.53, room for the | 63.4%   | 68.6%   | 4       | +0.49   |
+|          | tree                           |         |         |         |         |
++----------+--------------------------------+---------+---------+---------+---------+
+
+In ``r53`` the four regions over 65% are 68.6% and 66.2% in the south
+channel's west and east halves (target state, its gates and 16 leaf
+buffers), 66.2% by the pulse capture and the queue control (x 506, y 405)
+and 65.5% beside the info queue's port-0 face. ``r53`` is the committed
+flow up to the tree. The first attempt at density 0.53 (``fs53``) stopped
+in detailed placement, where a sample register flop sized to sdfrtp_4
+overlapped its neighbour.
+
+7 Routed base
+=============
+
+The committed flow took ``r53``'s placement and tree (built on six
+threads) through global routing, the repair of section 5 and ten rounds of
+detailed routing on eight threads. Global routing kept 282 overflow
+before the repair and 302 after it (202 hold buffers, 265 repair buffers).
+The full ``signoff run`` of the routed layout read, against the first
+route:
+
++---------------------------------------+---------------------+---------------------+
+| Check                                 | First route         | ``base``            |
++=======================================+=====================+=====================+
+| Setup, ss, func                       | -11.41 ns, 429      | -2.09 ns, 32        |
+|                                       | endpoints           | endpoints           |
++---------------------------------------+---------------------+---------------------+
+| Hold, ss / ff                         | -0.41 / -0.23 ns    | -1.77 / -0.61 ns    |
++---------------------------------------+---------------------+---------------------+
+| Slew over 1 ns at ss                  | 1,162 pins          | 488 pins            |
++---------------------------------------+---------------------+---------------------+
+| Capacitance over the limit at ss      | 157 pins            | 29 pins             |
++---------------------------------------+---------------------+---------------------+
+| Antenna                               | 590 nets            | 651 nets            |
++---------------------------------------+---------------------+---------------------+
+| Router markers / DRC markers          | 64 / 127            | 63 / 121            |
++---------------------------------------+---------------------+---------------------+
+| Port registers from their mean, ss    | 2.29 ns             | 1.04 ns             |
++---------------------------------------+---------------------+---------------------+
+| Clock pins over 150 ps at tt          | 514 (1,295 ps)      | 177 (643 ps)        |
++---------------------------------------+---------------------+---------------------+
+| Insertion delay at ss (own check)     | 3.67 to 7.78 ns     | 3.65 to 7.27 ns     |
++---------------------------------------+---------------------+---------------------+
+| Densest region / regions over 65%     | 80.7% / 11          | 68.6% / 4           |
++---------------------------------------+---------------------+---------------------+
+
+The worst hold path shows a weakness of taking off the root buffer. The
+phase gate of target 21 drives its two leaf buffers over a net that
+detailed routing detoured to 0.62 pF, so its flops' clock arrives at
+7.6 ns with 2.8 ns of slew, and the scan data from the neighbouring group
+misses hold by 1.77 ns::
+
+    clkbuf_leaf_14_core_clk/X                      0.41    4.06
+    u_target_state/target[21].u_phase_gate/GCLK    2.28    6.35   (0.62 pF, 2.78 ns slew)
+    clkbuf_1_1__f_.../target[21].phase_clock/X     1.28    7.62
+
+On the routed layout 37 of the 75 gates that drive at most three loads
+see those loads spread over more than 100 um (half-perimeter of the gate
+and its loads). The root buffer should stay where the leaf
+buffers lie that far apart, which needs the tree step and everything after
+it again.
+
+8 Not checked
 =============
 
 The densities after the tree are from the tree stage's database. The

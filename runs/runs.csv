@@ -45,7 +45,7 @@ base-route-3,RTL 436530 um2 scan chains,base; global route kept with its overflo
 base-route-4,RTL 436530 um2 scan chains,as base-route-3 without the stage's repair,global route (GRT-0116 on the incremental route after recover_power),,,,474,,,first_route.rst
 base-route-5,RTL 436530 um2 scan chains,as base-route-4 with -allow_congestion kept on incremental routes,global route (antenna repair reroute without end; stopped),,,,474,,,first_route.rst
 base-route-6,RTL 436530 um2 scan chains,as base-route-5 without antenna repair,detailed route (64 violations from round 10; stopped in round 12),,,,474,64,,first_route.rst
-base,RTL 436530 um2 scan chains,ubf; route kept with 474 overflow; ten detailed-route rounds; no repair after global routing,signoff run on the routed layout,-11.41,-483.80,-0.41,474,64,572754,first_route.rst
+base-first-route,RTL 436530 um2 scan chains,ubf; route kept with 474 overflow; ten detailed-route rounds; no repair after global routing,signoff run on the routed layout,-11.41,-483.80,-0.41,474,64,572754,first_route.rst
 cE,RTL 436530 um2 scan chains,base (first route) placement; committed tree,tree (trial),,,,,,,density_after_tree.rst
 cD,RTL 436530 um2 scan chains,cE without dummy loads,tree (trial),,,,,,,density_after_tree.rst
 cB,RTL 436530 um2 scan chains,cD with clkbuf_4 and clkbuf_8 only,tree (trial),,,,,,,density_after_tree.rst
@@ -57,3 +57,7 @@ orq,RTL 436530 um2 scan chains,sample register at the north gap; no channel limi
 cU,RTL 436530 um2 scan chains,orq; tree without dummy loads or small-group root buffers,tree (trial),,,,,,,density_after_tree.rst
 nw,RTL 436530 um2 scan chains,orq with weight 8 on the small gated nets,detailed placement (same as orq),0.49,0.00,,,,541491,density_after_tree.rst
 grx,RTL 436530 um2 scan chains,base (first route) tree; repair on the global route then a second global route,global route,,,,355,,,density_after_tree.rst
+fs,RTL 436530 um2 scan chains,orq with Q-only scan flops,tree (route stopped in detailed routing),0.32,0.00,,236,,524484,density_after_tree.rst
+fs53,RTL 436530 um2 scan chains,fs at placement density 0.53,detailed placement (DPL-0033 on a resized sample register flop),,,,,,,density_after_tree.rst
+r53,RTL 436530 um2 scan chains,fs at density 0.53 with room for the small gated groups' tree,tree,0.49,0.00,,,,,density_after_tree.rst
+base,RTL 436530 um2 scan chains,r53 placement and tree; repair on the global route and a second global route; ten detailed-route rounds,signoff run on the routed layout,-2.09,-17.70,-1.77,302,63,559492,density_after_tree.rst

@@ -20,50 +20,51 @@ The block is **not signed off**. It is routed to GDS (run `base`), and the
 full `signoff run` of that layout lists every failure in `signoff/pending`
 with its figure and cause. Function, equivalence, crossings, structure,
 placement, macros, grid, power, IR drop, LVS and the SDC checks pass. The
-open items, recorded in the run records *Floorplan rework for global
-routing*, *Clock tree trials* and *First route to GDS*, are these:
+open items, recorded in the run records *First route to GDS*, *Clock tree
+trials* and *Density after the tree*, are these:
 
-- Global routing after the tree keeps 474 overflow, along the SRAMs'
-  port-0 faces and in the merge's part of the band, and detailed routing
-  is started from it against the usual rule. It stops after ten rounds
-  with 64 router markers, all on met4 at the turned target table's pins,
-  where the DRC deck also finds 127 width and spacing markers.
-- The repairs after global routing (timing, slew and antennas) do not
-  finish against the kept overflow and are skipped. Nets detoured around
-  the congested mouth of the channel beside copy B of the template leave
-  setup at -11.4 ns at ss, 1,162 pins over the slew limit and 590 nets
-  over the antenna rules.
-- Clock insertion delay is 3.67 to 7.78 ns at ss against 3.5 ns, and port
-  registers stand 2.29 ns from their mean. The idle-power ratio is 19.7%
-  against 15%, 5.1 mW of it in the tree.
-- Eleven 100 um regions of the final layout are denser than 65%, the
-  densest 80.7%.
+- Setup misses by 2.09 ns at ss on 32 endpoints, hold by 1.77 ns at ss and
+  0.61 ns at ff on about 33, and reset removal by 1.00 ns on 8. The worst
+  hold and removal paths end on target-state flops whose gate drives its
+  two leaf buffers over a detoured net of 0.62 pF (2.8 ns of slew), since
+  the flow takes the builder's root buffer off small gated groups.
+- 488 pins exceed the 1 ns slew limit at ss and 29 the capacitance limit,
+  mostly in lane 1; 651 nets break an antenna rule, and antenna repair is
+  not in the flow.
+- Global routing keeps about 300 overflow, and detailed routing ends with
+  63 markers at the turned target table's met4 pins, where the DRC deck
+  finds 121 width and spacing markers.
+- Clock insertion delay is 3.65 to 7.27 ns at ss against 3.5 ns, port
+  registers stand 1.04 ns from their mean, 177 clock pins exceed 150 ps
+  of slew at tt, and the idle-power ratio is over 15%.
+- Four 100 um regions of the routed layout are denser than 65%, the
+  densest 68.6%.
 
 Flow figures name their run in `runs/runs.csv`; `base` is the committed
 configuration, built by `make final`. Bench, coverage and mutant figures
 come from `signoff run signoff/echo_synth.toml --only
 lock,design,bench,coverage,mutants`, and the layout and timing figures
-from the full `signoff run` of the routed `base` layout (flow settings of commit 47dd34d).
+from the full `signoff run` of the routed `base` layout.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, placed, scan chains, 5% OCV, 0.36 ns | 12.0 ns | WNS 0.00 ns (flow report); `signoff run --early` passes | `base` placement |
-| Core clock at ss after routing, extracted | 12.0 ns | setup WNS -11.41 ns, 429 of 16,166 endpoints; hold WNS -0.41 ns, 39 endpoints | `base`, `signoff run` |
-| Hold at ff_n40C_1v95 after routing | 0 ns | WNS -0.23 ns, 87 endpoints | `base`, `signoff run` |
-| Clock insertion delay, ss, gates included | at most 3.5 ns | 3.67 to 7.78 ns, mean 4.78 ns (routed, extracted) | `base`, `make clock-report` |
+| Core clock at ss_100C_1v60, placed, scan chains, 5% OCV, 0.36 ns | 12.0 ns | WNS +0.49 ns (flow report); `signoff run --early` passes | `base` placement (`r53`) |
+| Core clock at ss after routing, extracted | 12.0 ns | setup WNS -2.09 ns, 32 of 16,166 endpoints; hold WNS -1.77 ns, 31 endpoints | `base`, `signoff run` |
+| Hold at ff_n40C_1v95 after routing | 0 ns | WNS -0.61 ns, 33 endpoints | `base`, `signoff run` |
+| Clock insertion delay, ss, gates included | at most 3.5 ns | 3.65 to 7.27 ns, mean 4.53 ns (routed, extracted) | `base`, `make clock-report` |
 | Planned size | about 36,000 cells | 58,728 cells at LANES = 3 | `make synth` |
 | Largest walk, 32 targets | at most 96 cycles | 77 cycles | bench, all runs |
 | Echo latency, every run | at most 12, one value | 10 in every run | bench, all runs |
 | Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | bench `workload` |
 | Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `make check` |
-| Utilization | 46% at the outline | 32.9% synthesized, 43.2% routed | `base`, `make utilization` |
-| Region density | below 65% | 80.7% densest 100 um region routed, 11 regions over | `base`, `make utilization` |
-| Global route | no overflow | 474 after the tree (10 at placement, `ubf`) | `base` |
-| Detailed route | no violation | 64 router markers (turned table's met4 pins) | `base`, `signoff run` |
-| Idle power ratio, ss, standard cells | at most 15% | 19.7% (7.75 of 39.43 mW, extracted) | `base`, `make idle-power` |
+| Utilization | 46% at the outline | 32.9% synthesized, 42.2% routed | `base`, `make utilization` |
+| Region density | below 65% | 68.6% densest 100 um region routed, 4 regions over (63.4% at placement) | `base`, `make utilization` |
+| Global route | no overflow | 282 after the tree, 302 after repair | `base` |
+| Detailed route | no violation | 63 router markers (turned table's met4 pins) | `base`, `signoff run` |
+| Idle power ratio, ss, standard cells | at most 15% | 18.7% (7.42 of 39.70 mW, extracted) | `base`, `make idle-power` |
 | Static IR drop | at most 2% per rail | 0.40% vccd1, 0.41% vssd1 (SRAMs at 4 mW each, estimate) | `base`, `signoff run` |
-| DRC | clean | 127 markers (126 m4.1, 1 m4.2) at the turned table's met4 pins | `base`, `signoff run` |
+| DRC | clean | 121 markers (120 m4.1, 1 m4.2) at the turned table's met4 pins | `base`, `signoff run` |
 | LVS | clean | clean (SRAMs as black boxes) | `base`, `signoff run` |
 
 ## Cells by unit
@@ -118,10 +119,11 @@ It runs the model's unit tests, `signoff run signoff/echo_synth.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement
 with its own checks (which stop on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
-floorplan check (utilization, region density, keep-outs, pin sides, macro
-orientations, channels and the scan chains), and `signoff run --early` on
-the placed database. It took 16 minutes on 8 threads from a clean clone
-with an empty HOME (`.ci/run` at commit 47dd34d, beside other runs). `make
+floorplan check (utilization, region density, keep-outs, pin sides, the
+sample register at the north gap, macro orientations, channels and the scan
+chains), and `signoff run --early` on the placed database. It took 17
+minutes on 8 threads from a clean clone with an empty HOME (`.ci/run` at
+commit 4575cb7, beside other runs). `make
 place`, `cts`, `route` and `final` build the
 flow stage by stage, each restarting from the first stage whose inputs
 changed in content; `build/` holds every result and is not committed.
@@ -141,6 +143,6 @@ its misses the same way.
 |---|---|---|---|
 | `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | pass |
 | `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | pass, 8 chains |
-| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner; fails over 3.5 ns at ss | listed miss: 7.78 ns at ss |
-| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | 43.2%, 11 regions over 65% |
-| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | listed miss: 19.7% |
+| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner; fails over 3.5 ns at ss | listed miss: 7.27 ns at ss |
+| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | 42.2%, 4 regions over 65% |
+| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | listed miss: 18.7% |
