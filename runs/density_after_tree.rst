@@ -223,7 +223,35 @@ and its loads). The root buffer should stay where the leaf
 buffers lie that far apart, which needs the tree step and everything after
 it again.
 
-8 Not checked
+8 Repair on the routed wires
+============================
+
+A scripted step outside the flow read the routed ``base`` at both corners,
+extracted it with OpenRCX, repaired design and timing on those
+parasitics, legalized only new and resized cells, and routed again. The
+repair itself closed most of the gap (one session holding both corners):
+
++----------------------------------+-------------------+-------------------+
+| Figure                           | Before            | After repair      |
++==================================+===================+===================+
+| Setup WNS                        | -1.67 ns          | -0.12 ns          |
++----------------------------------+-------------------+-------------------+
+| Hold WNS                         | -1.75 ns          | +0.05 ns (73 hold |
+|                                  |                   | buffers)          |
++----------------------------------+-------------------+-------------------+
+| Slew and capacitance misses      | 147 and 28        | 0 (102 resized, 9 |
+|                                  |                   | buffers)          |
++----------------------------------+-------------------+-------------------+
+
+Routing only the changed nets failed: the detailed router stopped with
+DRT-1010 (non-orthogonal wire) on paths that it had written itself, on a
+trial of the first route's database as well. With every signal wire taken
+off and a new global route, detailed routing came down from 42,322 to 80
+markers in eight rounds, and the next round then held one worker for over
+a quarter of an hour. The step was stopped there and is not in the flow, so the
+sign-off figures above are those of the route without it.
+
+9 Not checked
 =============
 
 The densities after the tree are from the tree stage's database. The
