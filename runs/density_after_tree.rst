@@ -247,9 +247,12 @@ Routing only the changed nets failed: the detailed router stopped with
 DRT-1010 (non-orthogonal wire) on paths that it had written itself, on a
 trial of the first route's database as well. With every signal wire taken
 off and a new global route, detailed routing came down from 42,322 to 80
-markers in eight rounds, and the next round then held one worker for over
-a quarter of an hour. The step was stopped there and is not in the flow, so the
-sign-off figures above are those of the route without it.
+markers in eight rounds, the ninth held one worker for 17 minutes, and the
+tenth ended at 67. The new route's extracted timing was far worse than the
+old one's (setup -7.17 ns, TNS -455.7 ns; hold -1.59 ns, same session),
+because a route from the start detours other nets around the congested
+channel mouths than the repaired ones. The step is not in the flow, and
+the sign-off figures above are those of the route without it.
 
 9 Not checked
 =============
