@@ -17,8 +17,8 @@ that decided something are recorded in `runs/`.
 ## Status
 
 The block is **not signed off**. It is routed to GDS (run `base`), and the
-full `signoff run` of that layout lists every failure in `signoff/pending`
-with its figure and cause. Function, equivalence, crossings, structure,
+full `signoff run` of that layout ends SIGNOFF OPEN: every failure stands
+in `signoff/pending` with its figure and cause. Function, equivalence, crossings, structure,
 placement, macros, grid, power, IR drop, LVS and the SDC checks pass. The
 open items, recorded in the run records *First route to GDS*, *Clock tree
 trials* and *Density after the tree*, are these:
