@@ -18,8 +18,9 @@ that decided something are recorded in `runs/`.
 
 The block is **not signed off**. It is routed to GDS (run `base`), and the
 full `signoff run` of that layout ends SIGNOFF OPEN: every failure stands
-in `signoff/pending` with its figure and cause. Function, equivalence, crossings, structure,
-placement, macros, grid, power, IR drop, LVS and the SDC checks pass. The
+in `signoff/pending` with its figure and cause. Function, equivalence,
+crossings, structure, placement, macros, grid, power, IR drop, LVS and the
+SDC checks pass. The
 open items, recorded in the run records *First route to GDS*, *Clock tree
 trials* and *Density after the tree*, are these:
 
@@ -41,7 +42,8 @@ trials* and *Density after the tree*, are these:
   densest 68.6%.
 
 Flow figures name their run in `runs/runs.csv`; `base` is the committed
-configuration, built by `make final`. Bench, coverage and mutant figures
+configuration, built by `make final` (its placement and tree are those of
+run `r53`, built on six threads, and the rest on eight). Bench, coverage and mutant figures
 come from `signoff run signoff/echo_synth.toml --only
 lock,design,bench,coverage,mutants`, and the layout and timing figures
 from the full `signoff run` of the routed `base` layout.
