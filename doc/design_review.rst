@@ -42,11 +42,11 @@ flow run that covers it. Runs named here are in the testbench or under
 |      |                                   |          |                                    | faces and in the merge's band |
 |      |                                   |          |                                    | (run ``base``): open          |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
-| R6   | All logic in one band reaches 80  | Serious  | Table moved out of the band's      | Placement: 62.9% densest      |
-|      | to 85% density after growth       |          | path, oscillator tables upright,   | region, 66.9% projected; one  |
-|      |                                   |          | strips behind macros blocked; the  | channel region 80.7% after    |
-|      |                                   |          | two channels beside the templates  | the tree (run ``base``):      |
-|      |                                   |          | hold logic                         | open, listed in pending       |
+| R6   | All logic in one band reaches 80  | Serious  | Table moved out of the band's      | Placement: 63.4% densest      |
+|      | to 85% density after growth       |          | path, oscillator tables upright,   | region; routed: 68.6%, four   |
+|      |                                   |          | strips behind macros blocked; the  | regions over 65% (run         |
+|      |                                   |          | two channels beside the templates  | ``base``): open, listed in    |
+|      |                                   |          | hold logic; leaner gated trees     | pending                       |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | R7   | Stepping B's budgets are shadowed | Serious  | Stepping B's own limits file comes | Fault entry of the stepping B |
 |      | by the locked base budgets        |          | ahead of the locked one            | configuration (open)          |
