@@ -123,9 +123,9 @@ with its own checks (which stop on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 floorplan check (utilization, region density, keep-outs, pin sides, the
 sample register at the north gap, macro orientations, channels and the scan
-chains), and `signoff run --early` on the placed database. It took 17
+chains), and `signoff run --early` on the placed database. It took 15
 minutes on 8 threads from a clean clone with an empty HOME (`.ci/run` at
-commit 4575cb7, beside other runs). `make
+commit 89fee8f). `make
 place`, `cts`, `route` and `final` build the
 flow stage by stage, each restarting from the first stage whose inputs
 changed in content; `build/` holds every result and is not committed.
