@@ -94,3 +94,9 @@ max = 0
 [[goal]]
 figure = "bench_echo_spacing"
 max = 2
+
+# Outline frozen at RTL freeze: 46% of the cell area as placed, 1.4:1,
+# a die of 2075.06 x 1482.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 3076100
