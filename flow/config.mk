@@ -71,10 +71,13 @@ export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/supply_pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_replace.tcl
 
-# Utilization basis and growth that outline.tcl sizes the core from. The
+# The outline is frozen at RTL freeze (outline.tcl). The utilization basis
+# and growth it was derived from stay as the floorplan check's targets: the
 # placement with scan flops measured scan, taps and repair up to placement
 # at 31% of the synthesized area, and the tree with later repair is taken
 # as 8% more.
+export OUTLINE_WIDTH       = 2075.06
+export OUTLINE_HEIGHT      = 1482.40
 export CELL_UTILIZATION    = 0.46
 export CELL_GROWTH         = 1.39
 export OUTLINE_ASPECT      = 1.4
@@ -147,30 +150,16 @@ export ECHO_SYNTH_SDC         = $(SDC_FILE)
 # Routing
 # -----------------------------------------------------------------------------
 
-# Global routing leaves about 450 overflow after the tree, one or two
-# tracks in cells along the SRAMs' port-0 faces, whose routing cells have
-# no vertical capacity, and in the merge's part of the band. Thirty or a
-# hundred rounds, other layer shares and another grid origin did not clear
-# it (Run record: floorplan rework for global routing, section 7), so the
-# stage keeps its route and detailed routing takes the rest.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The stage's repair after global routing reroutes its changes against the
-# kept overflow, and that incremental route ran for over half an hour
-# without an end (base-route-3). post_global_route.tcl repairs on the global
-# route's parasitics instead and then routes the whole design again.
+# Global routing must end with no overflow, after the tree and again after
+# its repair; a route that keeps overflow stops the stage.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# The stage's own repair routes its changes incrementally; post_global_route.tcl
+# repairs on the global route's parasitics instead, routes the whole design
+# again and then repairs antennas.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
-# Antenna repair reroutes its diodes incrementally against the kept
-# overflow, and after inserting 1,503 diodes it ran for over a quarter of an
-# hour without an end (base-route-5), as the stage's repair did. Both
-# repairs are left to a scripted step on the routed database, and the
-# antenna check stays open until then.
+# Antennas are repaired in post_global_route.tcl with a ratio margin, and
+# the router repairs what is left after detailed routing.
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# Detailed routing came down to 64 violations in ten rounds and then held
-# there at six minutes a round (base-route-6), so it stops after ten and
-# the rest is left to the checks.
-export DETAILED_ROUTE_END_ITERATION = 10

@@ -428,8 +428,12 @@ module echo_synth #(
   // Emitter lanes
   // ===========================================================================
 
+  // Port 1 of each copy faces away from the band, so the odd lanes read it
+  // through registers at its pins (FAR_PORT).
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    emitter_lane u_lane (
+    emitter_lane #(
+      .FAR_PORT (lane % 2 == 1)
+    ) u_lane (
       .core_clk           (core_clk),
       .rst_n              (rst_n),
       .test_mode          (test_mode),

@@ -1,6 +1,8 @@
 // ==== emitter_lane.sv : template playback with Doppler rotation and gain ====
 
-module emitter_lane (
+module emitter_lane #(
+  parameter bit FAR_PORT = 1'b0
+) (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -81,20 +83,29 @@ module emitter_lane (
   // Launch registers
   // ===========================================================================
 
-  logic        gated_clk;
-  logic        loaded;
-  logic        reading;
-  logic [5:1]  stage_valid;
-  logic [3:0]  stage_first;
-  logic        output_valid;
-  logic        lane_enable;
+  // A lane on a far read port reads through an address register at the
+  // macro pins and a transport register behind the capture flops, so it
+  // reads LEAD samples ahead of the others and its stages are LEAD longer.
+  localparam int LEAD = FAR_PORT ? 2 : 0;
 
-  logic [31:0] due;
-  logic [15:0] start_phase;
-  logic [15:0] gain;
-  logic [23:0] frequency;
-  logic [8:0]  last_address;
-  logic        start;
+  logic               gated_clk;
+  logic               loaded;
+  logic               reading;
+  logic [LEAD+5:1]    stage_valid;
+  logic [LEAD+3:0]    stage_first;
+  logic               output_valid;
+  logic               lane_enable;
+  logic               reads_in_lead;
+
+  logic [31:0]        due;
+  logic [15:0]        start_phase;
+  logic [15:0]        gain;
+  logic [23:0]        frequency;
+  logic [8:0]         last_address;
+  logic               start;
+  logic               start_loaded;
+  logic               start_launch;
+  logic [15:0]        first_phase;
 
   assign lane_enable = launch_valid | loaded | reading | (|stage_valid) | output_valid;
 
@@ -119,21 +130,41 @@ module emitter_lane (
   // Start compare and template walk
   // ===========================================================================
 
-  // The addresses must stand at the macro pins in the cycle whose sample
-  // time is the due time, so the start is taken one sample earlier. The
-  // test for sample_time + 1 == due needs no carry chain: bit i of the
-  // increment flips exactly when every lower bit of sample_time is 1.
-  logic [31:0] lower_ones;
-  logic [31:0] flipped;
+  // The addresses must leave the lane in the cycle whose sample time is the
+  // due time less LEAD, so the start is taken one sample before that.
+  if (FAR_PORT) begin : g_far_start
+    // A launch comes 3 to 13 samples before the due time, so the low four
+    // bits decide the compare. A head granted in its last window cycle is
+    // launched in the start cycle itself, so the launch bus is compared too.
+    logic [3:0]  start_due;
+    logic [27:0] unused_due_bits;
 
-  assign lower_ones[0] = 1'b1;
+    assign start_due       = sample_time[3:0] + 4'(LEAD + 1);
+    assign start_loaded    = loaded & (due[3:0] == start_due);
+    assign start_launch    = launch_valid & (launch_due[3:0] == start_due);
+    assign first_phase     = start_launch ? launch_phase : start_phase;
+    assign unused_due_bits = due[31:4];
+  end else begin : g_near_start
+    // The test for sample_time + 1 == due needs no carry chain: bit i of
+    // the increment flips exactly when every lower bit of sample_time is 1.
+    logic [31:0] lower_ones;
+    logic [31:0] flipped;
 
-  for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_lower_ones
-    assign lower_ones[bit_index] = &sample_time[bit_index-1:0];
+    assign lower_ones[0] = 1'b1;
+
+    for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_lower_ones
+      assign lower_ones[bit_index] = &sample_time[bit_index-1:0];
+    end
+
+    assign flipped      = sample_time ^ due;
+    assign start_loaded = loaded & (flipped == lower_ones);
+    assign start_launch = 1'b0;
+    assign first_phase  = start_phase;
   end
 
-  assign flipped = sample_time ^ due;
-  assign start   = loaded & (flipped == lower_ones);
+  assign start = start_loaded | start_launch;
+
+  logic [8:0] address;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,37 +174,105 @@ module emitter_lane (
       loaded  <= 1'b0;
       reading <= 1'b0;
     end else begin
-      if (launch_valid) begin
-        loaded <= 1'b1;
-      end else if (start) begin
+      if (start) begin
         loaded <= 1'b0;
+      end else if (launch_valid) begin
+        loaded <= 1'b1;
       end
       if (start) begin
         reading <= 1'b1;
-      end else if (tpl_addr == last_address) begin
+      end else if (address == last_address) begin
         reading <= 1'b0;
       end
     end
   end
 
-  assign lane_idle = ~loaded & ~reading;
+  // A far lane reports busy for LEAD cycles after its last read, so that
+  // every lane is free again in the same cycle after its echo.
+  if (FAR_PORT) begin : g_lead_busy
+    assign reads_in_lead = |stage_valid[LEAD:1];
+  end else begin : g_no_lead
+    assign reads_in_lead = 1'b0;
+  end
+
+  assign lane_idle = ~loaded & ~reading & ~reads_in_lead;
 
   // Template address and oscillator phase
   logic [23:0] phase;
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      tpl_addr <= '0;
-      phase    <= {start_phase, 8'h00};
+      address <= '0;
+      phase   <= {first_phase, 8'h00};
     end else if (reading) begin
-      tpl_addr <= tpl_addr + 9'd1;
-      phase    <= phase + frequency;
+      address <= address + 9'd1;
+      phase   <= phase + frequency;
     end
   end
 
-  assign tpl_read = reading;
-  assign osc_read = reading;
-  assign osc_addr = phase[23:16];
+  // ===========================================================================
+  // Read ports
+  // ===========================================================================
+
+  // Template word bits 31:24 are stored but never played.
+  logic [23:0] template_data;
+  logic [31:0] oscillator_data;
+
+  if (FAR_PORT) begin : g_far_port
+    logic        template_select;
+    logic [8:0]  template_address;
+    logic        oscillator_select;
+    logic [7:0]  oscillator_address;
+    logic [23:0] template_word;
+    logic [31:0] oscillator_word;
+    logic [7:0]  unused_template_bits;
+
+    // Address registers by the port-1 pins
+    // A lane gate's branch would have to run around the macros to reach
+    // them, so they stay on core_clk beside the capture flops. The two
+    // selects carry keep, so that synthesis leaves one at each macro.
+    (* keep *)
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        template_select   <= 1'b0;
+        oscillator_select <= 1'b0;
+      end else begin
+        template_select   <= reading;
+        oscillator_select <= reading;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      template_address   <= address;
+      oscillator_address <= phase[23:16];
+    end
+
+    assign tpl_read = template_select;
+    assign tpl_addr = template_address;
+    assign osc_read = oscillator_select;
+    assign osc_addr = oscillator_address;
+
+    // Transport registers, from the capture flops to the lane
+    always_ff @(posedge gated_clk) begin
+      template_word   <= tpl_rdata[23:0];
+      oscillator_word <= osc_rdata;
+    end
+
+    assign unused_template_bits = tpl_rdata[31:24];
+    assign template_data        = template_word;
+    assign oscillator_data      = oscillator_word;
+  end else begin : g_near_port
+    logic [7:0] unused_template_bits;
+
+    assign tpl_read = reading;
+    assign tpl_addr = address;
+    assign osc_read = reading;
+    assign osc_addr = phase[23:16];
+
+    assign unused_template_bits = tpl_rdata[31:24];
+    assign template_data        = tpl_rdata[23:0];
+    assign oscillator_data      = osc_rdata;
+  end
 
   // ===========================================================================
   // Stage control
@@ -189,9 +288,9 @@ module emitter_lane (
       stage_first  <= '0;
       output_valid <= 1'b0;
     end else begin
-      stage_valid  <= {stage_valid[4:1], reading};
-      stage_first  <= {stage_first[2:0], start};
-      output_valid <= stage_valid[5];
+      stage_valid  <= {stage_valid[LEAD+4:1], reading};
+      stage_first  <= {stage_first[LEAD+2:0], start};
+      output_valid <= stage_valid[LEAD+5];
     end
   end
 
@@ -199,10 +298,10 @@ module emitter_lane (
   logic [15:0] gain_e4;
 
   always_ff @(posedge gated_clk) begin
-    if (stage_first[1]) begin
+    if (stage_first[LEAD+1]) begin
       gain_e2 <= gain;
     end
-    if (stage_first[3]) begin
+    if (stage_first[LEAD+3]) begin
       gain_e4 <= gain_e2;
     end
   end
@@ -211,21 +310,15 @@ module emitter_lane (
   // E2: rotation partial products
   // ===========================================================================
 
-  // The template and oscillator words come straight from the capture flops
-  // of the macro wrappers.
   logic signed [11:0] template_i;
   logic signed [11:0] template_q;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
 
-  // Template word bits 31:24 are stored but never played.
-  logic [7:0] unused_template_bits;
-
-  assign unused_template_bits = tpl_rdata[31:24];
-  assign template_i = tpl_rdata[23:12];
-  assign template_q = tpl_rdata[11:0];
-  assign cosine     = osc_rdata[31:16];
-  assign sine       = osc_rdata[15:0];
+  assign template_i = template_data[23:12];
+  assign template_q = template_data[11:0];
+  assign cosine     = oscillator_data[31:16];
+  assign sine       = oscillator_data[15:0];
 
   // ri = I*c - Q*s and rq = I*s + Q*c, each as 12 Booth rows and a row of
   // the last two negation bits, reduced to carry-save form.
@@ -418,7 +511,7 @@ module emitter_lane (
     if (!rst_n) begin
       lane_i <= '0;
       lane_q <= '0;
-    end else if (stage_valid[5]) begin
+    end else if (stage_valid[LEAD+5]) begin
       lane_i <= gained_i;
       lane_q <= gained_q;
     end else begin

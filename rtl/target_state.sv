@@ -23,6 +23,7 @@ module target_state (
   localparam int TARGETS = 32;
 
   logic        state_clock;
+  logic        write_clock;
   logic [23:0] freq  [TARGETS];
   logic [15:0] phase [TARGETS];
   logic [4:0]  freq_index;
@@ -45,6 +46,16 @@ module target_state (
   // Accumulators
   // ===========================================================================
 
+  // The coarse gate keeps the clock pins of all 64 target gates still
+  // between writes. Its output rests low, so their latches stay open and
+  // take their enables as if they hung on core_clk.
+  clock_gate u_coarse_gate (
+    .clk         (core_clk),
+    .enable      (target_write),
+    .test_enable (test_mode),
+    .gated_clk   (write_clock)
+  );
+
   // Each frequency and each phase has its own gate, so a write clocks only
   // the flops it changes and the flops need no enable multiplexer.
   for (genvar t = 0; t < TARGETS; t++) begin : target
@@ -54,14 +65,14 @@ module target_state (
     logic [15:0] phase_value;
 
     clock_gate u_freq_gate (
-      .clk         (core_clk),
+      .clk         (write_clock),
       .enable      (target_write && !target_write_phase && target_write_index == 5'(t)),
       .test_enable (test_mode),
       .gated_clk   (freq_clock)
     );
 
     clock_gate u_phase_gate (
-      .clk         (core_clk),
+      .clk         (write_clock),
       .enable      (target_write && target_write_phase && target_write_index == 5'(t)),
       .test_enable (test_mode),
       .gated_clk   (phase_clock)

@@ -27,6 +27,9 @@ CORRIDOR_DENSITY = 0.20
 REGION_DENSITY = 0.65
 SAMPLE_REGISTER_REACH_UM = 40.0
 
+# Die frozen at RTL freeze (echo_synth floorplan, section 2)
+FROZEN_DIE_UM = (2075.06, 1482.40)
+
 # Channel in front of a macro face that carries nets: bottom face, top face
 # and side faces (names as in the unturned macro).
 CHANNEL_UM = {"bottom": 40.0, "top": 30.0, "left": 15.0, "right": 15.0}
@@ -46,7 +49,7 @@ PIN_SIDES = [
 ORIENTATIONS = {
     "u_queue_due": "R0",
     "u_queue_info": "MX",
-    "u_target_table": "R90",
+    "u_target_table": "MY",
     "u_template_a": "R0",
     "u_template_b": "MX",
     "u_sincos_a": "R0",
@@ -152,13 +155,15 @@ def check_outline(report, block, config, outline):
     report.check("outline aspect", abs(width / height - aspect) <= 0.005 * aspect,
                  f"{width:.2f} x {height:.2f} um, {width / height:.4f} (specification {aspect})")
 
+    frozen = abs(width - FROZEN_DIE_UM[0]) < 0.005 and abs(height - FROZEN_DIE_UM[1]) < 0.005 \
+        and die.xMin() == 0 and die.yMin() == 0
+    report.check("outline frozen", frozen,
+                 f"die {width:.2f} x {height:.2f} um (frozen {FROZEN_DIE_UM[0]:.2f} x {FROZEN_DIE_UM[1]:.2f} um)")
+
     if not outline or not os.path.exists(outline):
-        report.check("outline derived from synthesis", False, f"no outline report {outline}")
+        report.check("utilization basis", False, f"no outline report {outline}")
         return
     derived = outline_figures(outline)
-    same = abs(float(derived.get("die width um", 0)) - width) < 0.01 and abs(float(derived.get("die height um", 0)) - height) < 0.01
-    report.check("outline derived from synthesis", same,
-                 f"report {derived.get('die width um')} x {derived.get('die height um')} um from {derived.get('synthesized cell area um2')} um2")
     basis = derived.get("utilization") == config.get("CELL_UTILIZATION") and derived.get("growth") == config.get("CELL_GROWTH")
     report.check("utilization basis", basis,
                  f"utilization {derived.get('utilization')}, growth {derived.get('growth')} (settings {config.get('CELL_UTILIZATION')}, {config.get('CELL_GROWTH')})")

@@ -66,7 +66,7 @@ proc macro_size {inst orient} {
 # The lower left corner is snapped west to the site grid. An upright macro
 # that is not flush with the core edge has its top edge put 0.8 um above a
 # multiple of 6.9 um, where sky130hd SRAM channels routed clean. A turned
-# macro stands on a multiple of 6.8 um, so that its ring meets the met5
+# macro would stand on a multiple of 6.8 um, so that its ring meets the met5
 # straps (pdn.tcl). The snap moves the macro north or south as given, so
 # that it never narrows the channel on the other side.
 proc snap {value step offset direction} {
@@ -119,7 +119,7 @@ lassign [macro_size $sincos_a R0]   small_width small_height
 # -----------------------------------------------------------------------------
 
 # Each row holds a queue, an oscillator table and a template, from
-# west to east, and the target table stands turned between the two queues at
+# west to east, and the target table stands between the two queues at
 # the west end. The band between the rows holds the merge, the lanes and the
 # output stage, with every port-0 face opening onto it. The positions are
 # worked from the east edge. The west pins stand at the mouths of the two
@@ -160,8 +160,12 @@ set sincos_x [expr {$queue_x + $big_width + $top_face + $side_face + $side_face}
 set sincos_x [place_sram $sincos_a R0 $sincos_x [expr {$north_top - $top_face - $small_height}] south]
 place_sram $sincos_b MX $sincos_x $south_base north
 
-# Target table turned between the queues, port 0 east into the band. Its
-# port-0 address pins face south across the info queue's channel, and the
-# due-time queue's port-0 face keeps its channel above.
-set queue_due_bottom [expr {double([[$queue_due getBBox] yMin]) / $dbu}]
-place_sram $target_table R90 $queue_x [expr {$queue_due_bottom - $bottom_face - $small_width}] south
+# Target table upright between the queues, mirrored so that its port-0
+# address pins face east into the band and its data pins face south. Its
+# port-0 face shares the channel over the info queue, and its unused port
+# faces the due-time queue's port-0 face. Turned, its met4 pins lay across
+# the met4 direction and the router's access stubs broke the met4 rules.
+# The channel under the table takes twice the port-0 rule, and the channel
+# over it what is left.
+set queue_info_top [expr {double([[$queue_info getBBox] yMax]) / $dbu}]
+place_sram $target_table MY $queue_x [expr {$queue_info_top + 2 * $bottom_face}] north

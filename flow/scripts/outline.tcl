@@ -1,5 +1,5 @@
 # =============================================================================
-# outline.tcl : core and die sized from the synthesized area
+# outline.tcl : frozen core and die outline
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -22,22 +22,16 @@ foreach inst [$block getInsts] {
 }
 set measured_area $cell_area
 
-# Before the RTL exists, a probe netlist is sized at the planned area.
-if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
-    set cell_area $::env(CELL_AREA_UM2)
-}
-
 # -----------------------------------------------------------------------------
-# Core from the utilization basis
+# Frozen outline
 # -----------------------------------------------------------------------------
 
-set utilization $::env(CELL_UTILIZATION)
-set growth      $::env(CELL_GROWTH)
-set aspect      $::env(OUTLINE_ASPECT)
-
-set placed_area [expr {$cell_area * $growth}]
-set free_area   [expr {$placed_area / $utilization}]
-set core_area   [expr {$macro_area + $free_area}]
+# The outline was derived once, at RTL freeze, from 436,530 um2 of
+# synthesized cells (utilization basis and growth below, 1.4:1), and is
+# fixed from then on, so that a later RTL change adds no row (echo_synth
+# floorplan, section 2).
+set die_width  $::env(OUTLINE_WIDTH)
+set die_height $::env(OUTLINE_HEIGHT)
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -50,21 +44,20 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set margin_x [expr {12 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 
-# The die, not the core, is 1.4:1. Grow the height in whole rows until the
-# core holds the area at that aspect.
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-while 1 {
-    set core_height [expr {$rows * $row_height}]
-    set die_height  [expr {$core_height + 2 * $margin_y}]
-    set die_width   [expr {$aspect * $die_height}]
-    set sites       [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
-    set core_width  [expr {$sites * $site_width}]
-    if {$core_width * $core_height >= $core_area} {
-        break
-    }
-    incr rows
+set rows        [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+set sites       [expr {int(round(($die_width - 2 * $margin_x) / $site_width))}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$sites * $site_width}]
+if {abs($core_height + 2 * $margin_y - $die_height) > 0.001 || abs($core_width + 2 * $margin_x - $die_width) > 0.001} {
+    error "outline.tcl: $die_width x $die_height um is not whole rows and sites with the pin margins"
 }
-set die_width [expr {$core_width + 2 * $margin_x}]
+
+# Utilization that the frozen outline gives this netlist
+set utilization $::env(CELL_UTILIZATION)
+set growth      $::env(CELL_GROWTH)
+set aspect      $::env(OUTLINE_ASPECT)
+set placed_area [expr {$cell_area * $growth}]
+set free_area   [expr {$core_width * $core_height - $macro_area}]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
@@ -81,6 +74,7 @@ foreach {label value} [list \
     "growth"                    $growth \
     "placed cell area um2"      [format %.0f $placed_area] \
     "utilization"               $utilization \
+    "utilization at the outline" [format %.4f [expr {$placed_area / $free_area}]] \
     "free area um2"             [format %.0f $free_area] \
     "macro area um2"            [format %.0f $macro_area] \
     "core area um2"             [format %.0f [expr {$core_width * $core_height}]] \

@@ -1,11 +1,9 @@
 # =============================================================================
-# post_global_route.tcl : repair on the global route, then route again
+# post_global_route.tcl : repair, second route and antennas
 # =============================================================================
 
-# The stage's own repair reroutes what it changed incrementally, and against
-# the overflow that the first route keeps that reroute never ended
-# (base-route-3). The repair runs here on the global route's parasitics
-# instead, and the whole design is then routed again from the start.
+# Repair on the global route's parasitics, then route the whole design
+# again, which must end with no overflow.
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper
@@ -15,5 +13,13 @@ check_placement -verbose
 
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_after_repair.rpt
+
+# Antennas
+# The SRAM inputs carry antenna gate areas only in the run-time LEF copies.
+# The margin leaves room for the detours of detailed routing.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing

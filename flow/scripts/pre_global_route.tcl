@@ -10,16 +10,3 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
-
-# The stage's later incremental routes (after recover_power and repair)
-# read -allow_congestion anew at each call and stop on the overflow that
-# the first route kept, so every call here keeps it.
-if {[info commands global_route_stock] eq ""} {
-    rename global_route global_route_stock
-    proc global_route {args} {
-        if {"-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
-        global_route_stock {*}$args
-    }
-}

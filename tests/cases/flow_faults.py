@@ -74,7 +74,7 @@ def narrow_channel(block):
     inst = macro(block, "u_target_table")
     inst.setPlacementStatus("PLACED")
     x, y = inst.getLocation()
-    inst.setLocation(x, y + um(block, 27.6))
+    inst.setLocation(x, y + um(block, 55.2))
     inst.setPlacementStatus("FIRM")
 
 
@@ -88,13 +88,18 @@ def overlapping_macros(block):
 
 
 def sram_off_the_straps(block):
-    """A turned table shifted by half a strap pitch, so that its ring misses the met5 straps."""
-    inst = next(macro(block, unit) for unit in ("u_sincos_a", "u_sincos_b", "u_template_a", "u_target_table")
-                if macro(block, unit).getOrient() in ("R90", "R270", "MXR90", "MYR90"))
+    """The target table shifted east by 12 sites, so that its ring misses the grid's vias."""
+    inst = macro(block, "u_target_table")
     inst.setPlacementStatus("PLACED")
     x, y = inst.getLocation()
-    inst.setLocation(x, y + um(block, 3.4))
+    inst.setLocation(x + um(block, 5.52), y)
     inst.setPlacementStatus("FIRM")
+
+
+def grown_outline(block):
+    """The die one row taller, as an outline derived again from synthesis would be."""
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax(), die.yMax() + um(block, 2.72)))
 
 
 def broken_chain(block):
@@ -115,6 +120,7 @@ DATABASE_FAULTS = [
     ("overlapping_macros", overlapping_macros, "placed", "overlap"),
     ("sram_off_the_straps", sram_off_the_straps, "placed", "grid vccd1"),
     ("broken_chain", broken_chain, "floorplan", "scan chains"),
+    ("grown_outline", grown_outline, "floorplan", "outline frozen"),
 ]
 
 
