@@ -37,7 +37,8 @@ CHANNEL_UM = {"bottom": 40.0, "top": 30.0, "left": 15.0, "right": 15.0}
 # Interfaces and their edge (stepping A)
 PIN_SIDES = [
     ("pulse", "west", ["pulse_*"]),
-    ("core clock", "west", ["core_clk", "core_rst_n"]),
+    ("core clock", "south", ["core_clk"]),
+    ("core reset", "west", ["core_rst_n"]),
     ("ring clock", "west", ["ring_clk", "ring_rst_n"]),
     ("ring in", "west", ["ring_in_*"]),
     ("ring out", "west", ["ring_out_*"]),
@@ -301,6 +302,55 @@ def check_pins(report, block):
     report.check("pins grouped by interface", not split, "each interface in one run" if not split else f"split: {sorted(split)}")
 
 
+def port1_registers(macro):
+    """Capture flops on a macro's port-1 data pins, and the flops behind its
+    port-1 address and select pins (through inverters and buffers)."""
+    found = []
+    for iterm in macro.getITerms():
+        pin, net = iterm.getMTerm().getName(), iterm.getNet()
+        if net is None:
+            continue
+        if pin.startswith("dout1"):
+            found += [load.getInst() for load in net.getITerms()
+                      if load.isInputSignal() and load.getInst().getMaster().isSequential()]
+        elif pin.startswith("addr1") or pin == "csb1":
+            while net is not None:
+                drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()]
+                if len(drivers) != 1:
+                    break
+                if drivers[0].getMaster().isSequential():
+                    found.append(drivers[0])
+                    break
+                inputs = [other for other in drivers[0].getITerms() if other.isInputSignal()]
+                net = inputs[0].getNet() if len(inputs) == 1 else None
+    return found
+
+
+def check_far_port(report, block):
+    """Lane 1's port-1 registers stand over the north faces of template A
+    and oscillator table A, under the corridor, and are fixed there."""
+    core = block.getCoreArea()
+    corridor_bottom = core.yMax() - int(CORRIDOR_UM * block.getDbUnitsPerMicron())
+    counts, away, loose = {}, [], []
+    for inst in macros_of(block):
+        unit = next((unit for unit in ("u_template_a", "u_sincos_a") if unit in inst.getName()), None)
+        if unit is None:
+            continue
+        box = inst.getBBox()
+        flops = port1_registers(inst)
+        counts[unit] = len(flops)
+        for flop in flops:
+            cell = flop.getBBox()
+            if cell.yMin() < box.yMax() or cell.yMax() > corridor_bottom or cell.xMin() < box.xMin() or cell.xMax() > box.xMax():
+                away.append(f"{flop.getName()} at ({microns(block, cell.xMin()):.0f}, {microns(block, cell.yMin()):.0f})")
+            if flop.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                loose.append(flop.getName())
+    enough = len(counts) == 2 and all(count >= 40 for count in counts.values())
+    report.check("far-port registers at the north faces", enough and not away and not loose,
+                 ", ".join(f"{unit} {count} flops" for unit, count in sorted(counts.items()))
+                 + (f"; away: {away[:4]}" if away else "") + (f"; not fixed: {loose[:4]}" if loose else ""))
+
+
 def check_macros(report, block):
     wrong, off_grid, unmatched = [], [], []
     core = block.getCoreArea()
@@ -526,6 +576,7 @@ def main():
     check_keepouts(report, block)
     check_pins(report, block)
     check_sample_register(report, block)
+    check_far_port(report, block)
     check_macros(report, block)
     check_channels(report, block)
     check_chains(report, block)

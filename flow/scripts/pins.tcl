@@ -1,5 +1,5 @@
 # =============================================================================
-# pins.tcl : port placement by interface and edge
+# pins.tcl : port placement from the pin-order file
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -11,43 +11,121 @@ set die   [$block getDieArea]
 set ::die_x1 [expr {double([$die xMax]) / $dbu}]
 set ::die_y1 [expr {double([$die yMax]) / $dbu}]
 
-# met3 tracks
-set ::track_offset 0.34
-set ::track_pitch  0.68
+# Pin layer of each edge, with its tracks
+set ::edge_layer   {west met3 east met3 north met2 south met2}
+set ::track_offset {met3 0.34 met2 0.23}
+set ::track_pitch  {met3 0.68 met2 0.46}
+set ::pin_size     {met3 {1.0 0.3} met2 {0.3 1.0}}
 
 # Pins keep clear of a macro that stands within this distance of the edge.
 set ::edge_reach  30.0
 set ::pin_keepout 10.0
 
 # -----------------------------------------------------------------------------
-# Interfaces
+# Pin-order file
 # -----------------------------------------------------------------------------
 
-proc bus {name width} {
-    set bits {}
-    for {set bit 0} {$bit < $width} {incr bit} {
-        lappend bits "$name\[$bit\]"
-    }
-    return $bits
+# The base stepping's file, unless another is named
+set pin_order_file [file join [file dirname [info script]] .. pins echo_synth.pins]
+if {[info exists ::env(PIN_ORDER_FILE)] && $::env(PIN_ORDER_FILE) ne ""} {
+    set pin_order_file $::env(PIN_ORDER_FILE)
 }
 
-# West edge, listed from north to south. The clocks stand between the ring
-# and the pulse ports, near the middle of the edge.
-set west_groups [list \
-    [concat test_mode scan_en [bus scan_in 8] [bus scan_out 8]] \
-    [concat ring_in_valid ring_in_sof [bus ring_in_data 16]] \
-    [concat ring_out_valid ring_out_sof [bus ring_out_data 16]] \
-    [list ring_clk ring_rst_n] \
-    [list core_clk core_rst_n] \
-    [concat pulse_valid pulse_time_load [bus pulse_time 32] [bus pulse_number 16]]]
+proc expand_pins {words} {
+    set pins {}
+    foreach word $words {
+        if {[regexp {^(\S+)\[(\d+):(\d+)\]$} $word -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend pins "$bus\[$bit\]"
+            }
+        } else {
+            lappend pins $word
+        }
+    }
+    return $pins
+}
 
-# East edge
-set east_groups [list \
-    [concat sample_valid [bus sample_i 24] [bus sample_q 24]]]
+# Runs by edge and rule, in the order of the file, each a list of groups
+set runs [dict create]
+set listed [dict create]
+set handle [open $pin_order_file]
+set line_number 0
+while {[gets $handle line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^(\S+)\s+([^:]*?)\s*:\s*(.*)$} $line -> edge rule words]} {
+        error "pins.tcl: $pin_order_file:$line_number: no 'EDGE RULE : PINS'"
+    }
+    if {$edge ni {west east north south}} {
+        error "pins.tcl: $pin_order_file:$line_number: unknown edge $edge"
+    }
+    set rule [regexp -all -inline {\S+} $rule]
+    set valid [switch -- [lindex $rule 0] {
+        gap     { expr {[llength $rule] == 3} }
+        span    { expr {[llength $rule] == 1 && $edge in {west east}} }
+        end     { expr {[llength $rule] == 2 && [string is double -strict [lindex $rule 1]]
+                        && [lindex $rule 1] > 0.0 && [lindex $rule 1] <= 1.0} }
+        default { expr 0 }
+    }]
+    if {!$valid} {
+        error "pins.tcl: $pin_order_file:$line_number: rule '$rule' is not valid on the $edge edge"
+    }
+    set group [expand_pins [regexp -all -inline {\S+} $words]]
+    if {![llength $group]} {
+        error "pins.tcl: $pin_order_file:$line_number: no pins"
+    }
+    foreach name $group {
+        if {$name eq "-"} continue
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pins.tcl: $pin_order_file:$line_number: no port $name"
+        }
+        if {[dict exists $listed $name]} {
+            error "pins.tcl: $pin_order_file:$line_number: $name is listed twice"
+        }
+        dict set listed $name 1
+    }
+    dict lappend runs [concat $edge $rule] $group
+}
+close $handle
+puts "pins: [dict size $listed] pins in [dict size $runs] runs from $pin_order_file"
 
 # -----------------------------------------------------------------------------
-# Free spans of an edge
+# Places along an edge
 # -----------------------------------------------------------------------------
+
+proc macro_box {unit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "${unit}/*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "pins.tcl: [llength $found] macros in $unit, expected one"
+    }
+    return [[lindex $found 0] getBBox]
+}
+
+# Middle of the gap between two macros' boxes, along the edge
+proc gap_centre {edge first second} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set a [macro_box $first]
+    set b [macro_box $second]
+    if {$edge in {west east}} {
+        lassign [list [$a yMin] [$a yMax] [$b yMin] [$b yMax]] a0 a1 b0 b1
+    } else {
+        lassign [list [$a xMin] [$a xMax] [$b xMin] [$b xMax]] a0 a1 b0 b1
+    }
+    if {$a1 <= $b0} {
+        return [expr {($a1 + $b0) / 2.0 / $dbu}]
+    }
+    if {$b1 <= $a0} {
+        return [expr {($b1 + $a0) / 2.0 / $dbu}]
+    }
+    error "pins.tcl: $first and $second leave no gap along the $edge edge"
+}
 
 # Spans of the west (x = 0) or east edge not faced by a macro near it, as
 # {y0 y1} pairs from north to south.
@@ -88,102 +166,87 @@ proc free_spans {side} {
 # Placement
 # -----------------------------------------------------------------------------
 
-# The groups are laid from north to south, four tracks apart and with a gap
-# of four pitches between groups, centred on the longest free span.
-proc place_side {side groups} {
-    set track_offset $::track_offset
-    set track_pitch  $::track_pitch
+# West and east runs are laid from north to south, north and south runs
+# from west to east.
+proc place_run {edge rule groups} {
+    set layer  [dict get $::edge_layer $edge]
+    set offset [dict get $::track_offset $layer]
+    set track  [dict get $::track_pitch $layer]
+    set pitch  [expr {4 * $track}]
+    set direction [expr {$edge in {west east} ? -1 : 1}]
+    set length    [expr {$edge in {west east} ? $::die_y1 : $::die_x1}]
 
     set count 0
     foreach group $groups {
         incr count [llength $group]
     }
     set slots [expr {$count + 4 * ([llength $groups] - 1)}]
+    set empty [llength [lsearch -all -exact [concat {*}$groups] -]]
 
-    set longest {0.0 0.0}
-    foreach span [free_spans $side] {
-        if {[lindex $span 1] - [lindex $span 0] > [lindex $longest 1] - [lindex $longest 0]} {
-            set longest $span
+    switch -- [lindex $rule 0] {
+        gap {
+            set centre [gap_centre $edge {*}[lrange $rule 1 2]]
+            set start [expr {$centre - $direction * ($slots - 1) * $pitch / 2.0}]
+        }
+        span {
+            set longest {0.0 0.0}
+            foreach span [free_spans $edge] {
+                if {[lindex $span 1] - [lindex $span 0] > [lindex $longest 1] - [lindex $longest 0]} {
+                    set longest $span
+                }
+            }
+            lassign $longest low high
+            if {$slots * $pitch > $high - $low} {
+                set pitch [expr {2 * $track}]
+            }
+            if {$slots * $pitch > $high - $low} {
+                error "pins.tcl: $count pins do not fit the longest free span of the $edge edge"
+            }
+            set start [expr {($low + $high - $direction * ($slots - 1) * $pitch) / 2.0}]
+        }
+        end {
+            set fraction [lindex $rule 1]
+            set point [expr {$direction > 0 ? $fraction * $length : (1.0 - $fraction) * $length}]
+            set start [expr {$point - $direction * ($slots + 3) * $pitch}]
         }
     }
-    lassign $longest low high
-    set pitch [expr {4 * $track_pitch}]
-    if {$slots * $pitch > $high - $low} {
-        set pitch [expr {2 * $track_pitch}]
-    }
-    if {$slots * $pitch > $high - $low} {
-        error "pins.tcl: $count pins do not fit the longest free span of the $side edge"
+    set finish [expr {$start + $direction * ($slots - 1) * $pitch}]
+    if {min($start, $finish) < 0.0 || max($start, $finish) > $length} {
+        error "pins.tcl: the $edge run '$rule' of $slots slots runs off the edge"
     }
 
-    set x [expr {$side eq "west" ? 0.0 : $::die_x1}]
-    set y [expr {($low + $high + ($slots - 1) * $pitch) / 2.0}]
+    set position $start
     set first 1
     foreach group $groups {
         if {!$first} {
-            set y [expr {$y - 4 * $pitch}]
+            set position [expr {$position + $direction * 4 * $pitch}]
         }
         set first 0
         foreach name $group {
-            set track_y [expr {$track_offset + $track_pitch * round(($y - $track_offset) / $track_pitch)}]
-            place_pin -pin_name $name -layer met3 -location [list $x $track_y] \
-                -pin_size {1.0 0.3} -force_to_die_boundary -placed_status
-            set y [expr {$y - $pitch}]
+            if {$name ne "-"} {
+                set track_position [expr {$offset + $track * round(($position - $offset) / $track)}]
+                switch -- $edge {
+                    west  { set location [list 0.0 $track_position] }
+                    east  { set location [list $::die_x1 $track_position] }
+                    south { set location [list $track_position 0.0] }
+                    north { set location [list $track_position $::die_y1] }
+                }
+                place_pin -pin_name $name -layer $layer -location $location \
+                    -pin_size [dict get $::pin_size $layer] -force_to_die_boundary -placed_status
+            }
+            set position [expr {$position + $direction * $pitch}]
         }
     }
-    puts [format "pins: %d on the %s edge, %.2f um apart, within %.1f to %.1f um" $count $side $pitch $low $high]
+    puts [format "pins: %d on the %s edge (%s), %.2f um apart, from %.2f to %.2f um" \
+              [expr {$count - $empty}] $edge $rule $pitch $start $finish]
 }
 
-# The west pins' nets reach the band through the channels over and under
-# the target table, so the west groups are split between the two channel
-# mouths: the test and ring ports over the table, the clocks and pulse
-# ports under it.
-proc place_at {side groups centre} {
-    set pitch [expr {4 * $::track_pitch}]
-    set count 0
-    foreach group $groups {
-        incr count [llength $group]
-    }
-    set slots [expr {$count + 4 * ([llength $groups] - 1)}]
-    set x [expr {$side eq "west" ? 0.0 : $::die_x1}]
-    set y [expr {$centre + ($slots - 1) * $pitch / 2.0}]
-    set first 1
-    foreach group $groups {
-        if {!$first} {
-            set y [expr {$y - 4 * $pitch}]
-        }
-        set first 0
-        foreach name $group {
-            set track_y [expr {$::track_offset + $::track_pitch * round(($y - $::track_offset) / $::track_pitch)}]
-            place_pin -pin_name $name -layer met3 -location [list $x $track_y] \
-                -pin_size {1.0 0.3} -force_to_die_boundary -placed_status
-            set y [expr {$y - $pitch}]
-        }
-    }
-    puts [format "pins: %d on the %s edge, centred at %.1f um" $count $side $centre]
+dict for {key groups} $runs {
+    place_run [lindex $key 0] [lrange $key 1 end] $groups
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set name [$inst getName]
-        if {[string match *u_target_table* $name]} {
-            set table_box [$inst getBBox]
-        }
-        if {[string match *u_queue_due* $name]} {
-            set due_box [$inst getBBox]
-        }
-        if {[string match *u_queue_info* $name]} {
-            set info_box [$inst getBBox]
-        }
-    }
-}
-set over  [expr {([$table_box yMax] + [$due_box yMin]) / 2.0 / $dbu}]
-set under [expr {([$info_box yMax] + [$table_box yMin]) / 2.0 / $dbu}]
-place_at west [lrange $west_groups 0 3] $over
-place_at west [lrange $west_groups 4 end] $under
-place_side east $east_groups
-
-# Every port must have been placed by the lists above. The pins are fixed,
-# so that the pin placer of the placement stage leaves them where they are.
+# Every port must have been placed by the file. The pins are fixed, so that
+# the pin placer of the placement stage leaves them where they are.
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set placed 0
@@ -193,7 +256,7 @@ foreach bterm [$block getBTerms] {
             set placed 1
         }
     }
-    if {!$placed} {
-        error "pins.tcl: [$bterm getName] is in no interface group"
+    if {!$placed || ![dict exists $listed [$bterm getName]]} {
+        error "pins.tcl: [$bterm getName] is in no group of $pin_order_file"
     }
 }

@@ -51,6 +51,17 @@ def sample_register_by_the_pins(block):
     flop.setPlacementStatus("FIRM")
 
 
+def far_port_flop_in_the_band(block):
+    """One capture flop of template A's port 1 moved down into the band."""
+    template = macro(block, "u_template_a")
+    pin = next(iterm for iterm in template.getITerms() if iterm.getMTerm().getName() == "dout1[3]")
+    flop = next(load.getInst() for load in pin.getNet().getITerms()
+                if load.isInputSignal() and load.getInst().getMaster().isSequential())
+    flop.setPlacementStatus("PLACED")
+    flop.setLocation(template.getBBox().xMin() + um(block, 100.0), template.getBBox().yMin() - um(block, 100.0))
+    flop.setPlacementStatus("FIRM")
+
+
 def turned_queue(block):
     """The due-time queue mirrored, so its port-0 face points away from the merge."""
     inst = macro(block, "u_queue_due")
@@ -114,6 +125,7 @@ def broken_chain(block):
 DATABASE_FAULTS = [
     ("pin_on_wrong_edge", pin_on_wrong_edge, "floorplan", "pin sides by interface"),
     ("sample_register_by_the_pins", sample_register_by_the_pins, "floorplan", "sample register at the north gap"),
+    ("far_port_flop_in_the_band", far_port_flop_in_the_band, "floorplan", "far-port registers at the north faces"),
     ("turned_queue", turned_queue, "floorplan", "macro orientations"),
     ("cell_in_halo", cell_in_halo, "floorplan", "macro halos"),
     ("narrow_channel", narrow_channel, "floorplan", "channel depth by face"),
