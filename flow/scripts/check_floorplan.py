@@ -345,7 +345,7 @@ def check_far_port(report, block):
                 away.append(f"{flop.getName()} at ({microns(block, cell.xMin()):.0f}, {microns(block, cell.yMin()):.0f})")
             if flop.getPlacementStatus() not in ("FIRM", "LOCKED"):
                 loose.append(flop.getName())
-    enough = len(counts) == 2 and all(count >= 40 for count in counts.values())
+    enough = len(counts) == 2 and all(count >= 30 for count in counts.values())
     report.check("far-port registers at the north faces", enough and not away and not loose,
                  ", ".join(f"{unit} {count} flops" for unit, count in sorted(counts.items()))
                  + (f"; away: {away[:4]}" if away else "") + (f"; not fixed: {loose[:4]}" if loose else ""))

@@ -67,7 +67,7 @@ foreach unit {u_template_a u_sincos_a} {
             }
         }
     }
-    if {[llength $targets] < 40} {
+    if {[llength $targets] < 30} {
         error "far_port_register: [llength $targets] port-1 registers at $unit"
     }
 

@@ -97,3 +97,23 @@ foreach box $macro_boxes {
         }
     }
 }
+
+# -----------------------------------------------------------------------------
+# Channels beside the target table
+# -----------------------------------------------------------------------------
+
+# The channels over and under the upright table carry the port-0 pins of
+# both queues and of the table and the west pins' nets into the band. Both
+# are over 80 um deep, but cells there would reach the other channel only
+# across the table, so they hold no cells as far east as the table reaches.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach unit {u_target_table u_queue_due u_queue_info} {
+        if {[string match "*${unit}*" [$inst getName]]} {
+            set box_of($unit) [$inst getBBox]
+        }
+    }
+}
+set table_box $box_of(u_target_table)
+row_blockage [$core xMin] [$box_of(u_queue_info) yMax] [$table_box xMax] [$table_box yMin]
+row_blockage [$core xMin] [$table_box yMax] [$table_box xMax] [$box_of(u_queue_due) yMin]
