@@ -13,8 +13,11 @@ The floorplan places the seven SRAMs in two rows along the north and south
 edges and keeps the band between them for the logic, which follows the data
 flow from west to east. Every port-0 face opens onto the band. The two
 queue memories stand at the west end of the rows with the target table
-turned between them, its port 0 facing east, so that the updater, the queue
-control and the merge meet the three memories at the band's west end. Each
+upright between them, its port-0 address pins facing east, so that the
+updater, the queue control and the merge meet the three memories at the
+band's west end. No SRAM is turned: a turned macro's met4 pins lie across
+the met4 direction, and the router's access stubs there broke the met4
+width and spacing rules (run ``base``). Each
 lane pair's template and oscillator table stand over or under the band
 that holds its lanes, and the output stage lies in the band's east half.
 The sample bus register stands at the mouth of the gap between the north
@@ -27,10 +30,13 @@ template.
 The SRAMs block met1 to met4, so a cell behind a macro reaches the band
 only around it. Every strip between a macro and the core edge or the
 corridor, and every gap between two macros narrower than 80 um, holds no
-cells (section 6). The logic stands in the band and in the two channels
-between the oscillator tables and the templates, which open onto it. The
-west pins stand at the mouths of the channels above and below the table,
-and a 30 um strip along the west edge takes their nets there. The
+cells (section 6), and so do the channels over and under the target
+table. The logic stands in the band and in the two channels between the
+oscillator tables and the templates, which open onto it. The west pins
+stand at the mouths of the channels above and below the table, and a 30 um
+strip along the west edge takes their nets there. The core clock enters at
+the south edge, at the mouth of the channel between the south oscillator
+table and template B, from where the tree's trunk reaches the band. The
 arrangement and its rework are recorded in *Run record: floorplan
 arrangement* and *Run record: floorplan rework for global routing*.
 
@@ -85,9 +91,13 @@ is given below.
 |                                              | um                 |
 +----------------------------------------------+--------------------+
 
-The macros cover 56% of the core. The outline follows the synthesized area
-at every run, so it moves with the RTL. Its report is ``outline.rpt`` among
-the flow's reports.
+The macros cover 56% of the core. The outline was derived as above at RTL
+freeze and is fixed from then on (``OUTLINE_WIDTH`` and ``OUTLINE_HEIGHT``),
+so that a later RTL change adds no row: re-derived for the closure RTL, it
+would grow by a row, past the locked goal on the die area of at most
+3,076,100 um2. The floorplan check holds the die to 2075.06 x 1482.40 um.
+``outline.tcl`` still reports the synthesized area and the utilization that
+the frozen outline gives it, in ``outline.rpt`` among the flow's reports.
 
 3 Macros
 ========
@@ -109,8 +119,8 @@ the clock pin.
 -------------
 
 The macros are found by their master and their wrapper's instance name and
-placed as listed below. Coordinates are the lower left corner in um, for
-the outline of run ``ubf``.
+placed as listed below. Coordinates are the lower left corner in um, on
+the frozen outline.
 
 +--------------------+---------+------------------+----------------------------------------------+
 | Instance           | Orient  | Lower left       | Faces                                        |
@@ -133,8 +143,9 @@ the outline of run ``ubf``.
 | ``u_queue_info``   | MX      | 35.42, 12.06     | Port 0 north to the merge, on the south edge |
 |                    |         |                  |                                              |
 +--------------------+---------+------------------+----------------------------------------------+
-| ``u_target_table`` | R90     | 35.42, 476.00    | Port 0 east into the band, port-0 address    |
-|                    |         |                  | south                                        |
+| ``u_target_table`` | MY      | 35.42, 514.10    | Port-0 data south into the channel over the  |
+|                    |         |                  | info queue, port-0 address east to the band, |
+|                    |         |                  | port 1 (unused) north                        |
 +--------------------+---------+------------------+----------------------------------------------+
 
 The north row is worked from the east edge: the template 20 um in from it
@@ -148,19 +159,20 @@ row repeats the x positions on the south edge, raised by 5 to 7 um so that
 its port-0 faces, which are its top edges, keep the grid rule below. That
 gap lies inside the macros' halo and holds no row, and the three port-1
 nets of each south macro (two ties and the clock) reach their face along
-it. The 570 um between the queues hold the target table (480 um) with 47 um
-under it for the info queue's and the table's port-0 pins and 43 um over it
-for the due-time queue's port 0.
+it. The 570 um between the queues hold the target table upright (397.5 um,
+mirrored so that its port-0 address pins lie on its east face, towards the
+band). The channel under it takes both port-0 faces, the info queue's and
+the table's, at twice the 40 um rule and then the grid rule (85.5 um); the
+channel over it takes the due-time queue's port 0 and the table's unused
+port (87.2 um).
 
 Two grid rules set the final positions. An upright macro that is not flush
 with the core edge has its top edge 0.8 um above a multiple of 6.9 um, the
 global-routing cell, where sky130hd SRAM channels have routed clean. Flush
 with the south edge, the south row's top edges stood 1.08 and 2.74 um above
 that grid, and the global route after the tree overflowed along them (run
-``base-route-1``). A turned macro stands on a
-multiple of 6.8 um, so that the east-west met4 sides of its supply ring lie
-under a pair of met5 straps (section 5). Each snap moves the macro away from
-the channel that it faces.
+``base-route-1``). Each snap moves the macro away from the channel that
+it faces.
 
 3.3 Channels
 ------------
@@ -173,11 +185,11 @@ or south face, met2 and met4 for an east or west face).
 | Face                           | Pins    | Depth  | Rule     | Tracks |
 |                                | in use  | (um)   | (um)     |        |
 +================================+=========+========+==========+========+
-| ``u_queue_due`` south          | 66      | 43.0   | 40       | 126    |
+| ``u_queue_due`` south          | 66      | 87.2   | 40       | 256    |
 +--------------------------------+---------+--------+----------+--------+
 | ``u_queue_due`` west           | 9       | 29.9   | 15       | 71     |
 +--------------------------------+---------+--------+----------+--------+
-| ``u_queue_info`` north         | 66      | 47.4   | 40       | 139    |
+| ``u_queue_info`` north         | 66      | 85.5   | 40       | 251    |
 +--------------------------------+---------+--------+----------+--------+
 | ``u_queue_info`` west          | 9       | 29.9   | 15       | 71     |
 +--------------------------------+---------+--------+----------+--------+
@@ -193,9 +205,9 @@ or south face, met2 and met4 for an east or west face).
 +--------------------------------+---------+--------+----------+--------+
 | ``u_sincos_b`` west            | 9       | 59.8   | 15       | 143    |
 +--------------------------------+---------+--------+----------+--------+
-| ``u_target_table`` south       | 9       | 47.4   | 15       | 139    |
+| ``u_target_table`` south       | 65      | 85.5   | 40       | 251    |
 +--------------------------------+---------+--------+----------+--------+
-| ``u_target_table`` east        | 65      | 1636.6 | 40       | 3913   |
+| ``u_target_table`` east        | 9       | 1554.3 | 15       | 3716   |
 +--------------------------------+---------+--------+----------+--------+
 | ``u_template_a`` north         | 26      | 96.2   | 30       | 282    |
 +--------------------------------+---------+--------+----------+--------+
@@ -211,7 +223,7 @@ or south face, met2 and met4 for an east or west face).
 +--------------------------------+---------+--------+----------+--------+
 
 With three lanes, port 1 of the B copies carries no nets. The figures are
-those of run ``base``, as ``check_floorplan.py`` prints them. A face that
+those of run ``c1``, as ``check_floorplan.py`` prints them. A face that
 opens onto the band counts the band's depth, and a channel shared by two
 faces is counted for each. The channels between the oscillator tables and
 the templates (108 um) lead from the band to the corridor, and the one in
@@ -221,13 +233,21 @@ band.
 4 Pins
 ======
 
-The pins are placed on met3 at the die edge by interface, four tracks
-(2.72 um) apart, with four pitches between interfaces. They are fixed, so
-that the placer leaves them in place. The west interfaces stand in two
-groups, each centred on the mouth of a channel beside the target table: the
-test and ring ports over the table (centre 977 um), the clocks and the
-pulse ports under it (centre 449 um). The sample bus is centred on the
-stretch of the east edge between the two templates. The edges are given below.
+The pin order of each stepping is a source file, ``flow/pins/echo_synth.pins``
+for the base and ``flow/pins/echo_synth_b.pins`` for stepping B, which
+gives every pin's edge, order and the rule that places its run; its header
+gives the format. ``pins.tcl`` lays the base file out, and the stepping B
+ECO reads the other. Pins on the west and east edges lie on met3, those on
+the north and south edges on met2, four tracks apart, with four slots
+between interfaces. They are fixed, so that the placer leaves them in
+place. The west interfaces stand in two groups, each centred on the mouth of
+a channel beside the target table: the test and ring ports over the table,
+the core reset and the pulse ports under it. The core clock stands alone on
+the south edge at the middle of the channel between ``u_sincos_b`` and
+``u_template_b`` (1312.15 um), where the clock tree's trunk starts. The
+sample bus is centred on the stretch of the east edge between the two
+templates. The edges are given below; the integration notes list every pin's
+place.
 
 +--------------------------------------------------+--------+------+
 | Interface                                        | Edge   | Pins |
@@ -241,7 +261,9 @@ stretch of the east edge between the two templates. The edges are given below.
 +--------------------------------------------------+--------+------+
 | Ring clock and reset                             | West   | 2    |
 +--------------------------------------------------+--------+------+
-| Core clock and reset                             | West   | 2    |
+| Core clock                                       | South  | 1    |
++--------------------------------------------------+--------+------+
+| Core reset                                       | West   | 1    |
 +--------------------------------------------------+--------+------+
 | Pulse events and time base load                  | West   | 50   |
 +--------------------------------------------------+--------+------+
@@ -270,11 +292,8 @@ The grid and its layers are given below. The supplies take the SRAMs' names,
 +--------+-----------------+-------+----------------+-------------------------------------+
 
 met5 carries no signal, so its straps stand close. Over an upright SRAM they
-cross the north-south met4 sides of its supply ring. A turned SRAM's ring
-sides run east and west, 1.36 um (``vssd1``) and 4.76 um (``vccd1``) inside
-its edge, and the straps are laid so that ``vssd1`` centres fall on
-2.23 um + k x 6.8 um, where a turned SRAM on a multiple of 6.8 um has its
-south pair. The supply pins are the straps' ends, 2 um long, on the west and
+cross the north-south met4 sides of its supply ring, which the macro grid
+joins to them. The supply pins are the straps' ends, 2 um long, on the west and
 east edges (430 for ``vccd1`` and 432 for ``vssd1``), where the parent grid
 joins them.
 
@@ -299,10 +318,16 @@ stray cell there.
 | front of the table, east strip, the  |                                         |
 | channel under the corridor)          |                                         |
 +--------------------------------------+-----------------------------------------+
-| Gap between two macros, under 80 um  | As above; these carry the due-time and  |
-| (channels over and under the table,  | info queues' and the table's port-0     |
-| between each queue and oscillator    | pins, the west pins' nets and lane 1's  |
-| table)                               | port-1 nets                             |
+| Gap between two macros, under 80 um  | As above; these carry port-0 pins and   |
+| (between each queue and oscillator   | the west pins' nets                     |
+| table)                               |                                         |
++--------------------------------------+-----------------------------------------+
+| Channels over and under the target   | They carry both queues' and the table's |
+| table, as far east as the table      | port-0 pins and the west pins' nets;    |
+| reaches                              | cells there reach the other channel     |
+|                                      | only across the table (run ``up1``:     |
+|                                      | 40,000 um2 of cells there, global       |
+|                                      | routing overflow over the table)        |
 +--------------------------------------+-----------------------------------------+
 
 6.1 Sample bus register
@@ -319,18 +344,30 @@ to the next drive strength. Stepping B reroutes the bus from there through
 the gap and the corridor to the north-west pins, and leaves the flops in
 place.
 
+6.2 Far read port registers
+---------------------------
+
+``far_port_register.tcl`` places lane 1's port-1 registers of template A
+and oscillator table A before global placement and fixes them: the capture
+flops of the read data, each by its ``dout1`` pin, and the address and
+select registers, in the channel over each macro between its halo and the
+corridor. The transport registers that carry the read data on to the lane
+are left to the placer. Each flop keeps room for the widest drive strength
+of its kind.
+
 7 Checks
 ========
 
 ``flow/scripts/density.py`` reports the cell area over the free core area,
 overall and in regions of 100 um, each against the row area it holds.
 ``flow/scripts/check_floorplan.py`` holds the placed database and the flow
-settings to the floorplan: routing layers met1 to met4, the outline and its
-derivation from the synthesized area, the utilization and region density
+settings to the floorplan: routing layers met1 to met4, the frozen
+outline and its utilization basis, the utilization and region density
 with the tree and repair still to come (8% of the synthesized area), the
 halos and the corridor, the pin edges by interface, the sample bus
-register at the gap (every flop within 40 um below it and fixed), the macro orientations
-and grid rules, each face's channel depth and tracks, and the scan chains.
+register at the gap (every flop within 40 um below it and fixed), lane 1's
+port-1 registers over the north faces (section 6.2), the macro orientations
+(none turned) and grid rules, each face's channel depth and tracks, and the scan chains.
 The projected density of every region should stay below 65%, since
 sky130hd on met1 to met4 routes clean at 68% and not at 74%. This is not
 met (section 8), and the check reads the miss from ``signoff/pending``: a
