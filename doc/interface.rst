@@ -238,6 +238,48 @@ after the request toggle reaches it, as follows.
 |                               | 0                                            |
 +-------------------------------+----------------------------------------------+
 
+5.5 Write latency
+-----------------
+
+A frame starts at the ``ring_clk`` edge that samples its header word, and
+``H`` is the ``core_clk`` cycle in which that edge falls. A write to the
+target table or to a target's state then passes the stages below, with ring
+cycles converted at the nominal 40.0 ns and 12.0 ns periods.
+
++--------------------------------------------------+------------+------------+--------------+
+| Stage                                            | ring_clk   | core_clk   | Ends in core |
+|                                                  | cycles     | cycles     | cycle        |
++==================================================+============+============+==============+
+| Address and data words; the node posts the write | 3          | 10         | ``H + 10``   |
+| and flips the request toggle at the edge that    |            |            |              |
+| samples the last word                            |            |            |              |
++--------------------------------------------------+------------+------------+--------------+
+| Request synchronizer, three stages, the first    |            | 2          | ``H + 12``   |
+| loaded at the end of the toggle's own cycle      |            |            |              |
++--------------------------------------------------+------------+------------+--------------+
+| Register bank starts the transfer and registers  |            | 1          | ``H + 13``   |
+| the request to the updater                       |            |            |              |
++--------------------------------------------------+------------+------------+--------------+
+| Updater serves the access between walks; the     |            | 1          | ``H + 14``   |
+| write is stored at the end of the cycle          |            |            |              |
++--------------------------------------------------+------------+------------+--------------+
+| First synchronizer stage resolving one edge late |            | 1          | ``H + 15``   |
++--------------------------------------------------+------------+------------+--------------+
+
+With no walk in progress, the write is therefore carried out in cycle
+``H + 14``, or ``H + 15`` at the latest. During a walk it waits, and is
+carried out in the first cycle after the walk ends, ahead of any event that
+is waiting. A walk lasts at most 96 cycles.
+
+An event is taken at the earliest two cycles after its port cycle, because
+it passes the port register and the event queue, and a waiting ring access
+is always served before an event is taken. A pulse event whose port cycle
+is ``H + 13`` or later is therefore walked with the new value, whether or not
+a walk was in progress. A frequency is read at the launch and not by the
+walk, so a new frequency applies to every echo launched after the write's
+cycle. The ``walk_writes`` run of the testbench fails if a walk of such an
+event uses an old table word or phase.
+
 6 Registers and memories
 ========================
 

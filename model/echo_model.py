@@ -155,8 +155,10 @@ class Variant:
     load_delay: int
 
 
+# A lane is busy up to its last template read and free in the next cycle
+# (specification, section 3.5), so the free delay is not left open.
 VARIANTS = [Variant(*values) for values in itertools.product(
-    (False, True), (0, 1), (0, 3), (WINDOW,), (2, 5))]
+    (False, True), (0, 1), (0,), (WINDOW,), (2, 5))]
 
 
 # ---- Merge and lanes, one variant ----------------------------------------------

@@ -88,3 +88,11 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ---- Extra bench ------------------------------------------------------------
+# The idle run again, checking that the unit clock gates stay closed. It reads
+# the gates inside the design, which the main bench may not do.
+[[extra_bench]]
+top      = "gate_idle_tb"
+files    = ["tb/echo_synth_tb.sv", "tb/gate_idle_tb.sv"]
+plusargs = ["+test=idle"]

@@ -311,10 +311,15 @@ module echo_synth_tb;
   longint      trace_from;
   longint      trace_to;
 
+  // Sample time of the core cycle that holds a header's ring edge, which is
+  // now_time while core_clk is low and one more while it is high.
+  longint      header_time;
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) edges_after_rise = 0;
     else if (edges_after_rise < 1000) edges_after_rise++;
     log_lost[4'(ring_cycle)] = !ring_rst_n || edges_after_rise <= 2;
+    if (ring_in_valid && ring_in_sof) header_time = now_time + longint'(core_clk);
   end
 
   always @(negedge ring_clk) begin
@@ -768,6 +773,17 @@ module echo_synth_tb;
 
   // ---- walk_writes ---------------------------------------------------------------------
 
+  // Write bound (interface, section 5.5): an event whose port cycle is this
+  // many core cycles after the header's cycle is walked with the new value.
+  localparam int WRITE_BOUND = 13;
+
+  int          bound_old_latest;
+  int          bound_new_earliest;
+
+  function automatic logic walk_reads(input logic [15:0] address);
+    return address[15:8] == 8'h10 || address[15:5] == 11'h009;
+  endfunction
+
   // One point: a write swept against two pulses; the bus must show either the
   // old value's echoes or the new value's, and the far points one of them only.
   task automatic do_walk_point(input logic [127:0] op);
@@ -782,6 +798,7 @@ module echo_synth_tb;
     logic [31:0] unused;
     longint due_offset;
     int latency;
+    int margin;
     offset = int'($signed(op[63:48]));
     lead = int'(op[47:32]);
     gap = int'(op[31:16]);
@@ -812,8 +829,14 @@ module echo_synth_tb;
     while (now_time < start + longint'(lead)) @(posedge ring_clk);
     send_frame(header_word(1'b0), op[111:96], op[95:64], 1'b1, status, unused);
     if (status != ST_DONE) fail($sformatf("swept write answered %0d", status));
+    margin = int'(first_pulse - header_time);
     while (now_time <= point_end) @(negedge core_clk);
     point_active = 1'b0;
+    if (walk_reads(op[111:96]) && !point_miss_old && margin > bound_old_latest) bound_old_latest = margin;
+    if (walk_reads(op[111:96]) && !point_miss_new && margin < bound_new_earliest) bound_new_earliest = margin;
+    if (walk_reads(op[111:96]) && margin >= WRITE_BOUND && point_miss_new)
+      fail($sformatf("write to %04h not seen by the walk of an event %0d cycles after its header (bound %0d)",
+                     op[111:96], margin, WRITE_BOUND));
     if (point_miss_old && point_miss_new)
       fail($sformatf("walk at offset %0d used neither the old nor the new value of %04h",
                      offset, op[111:96]));
@@ -873,6 +896,9 @@ module echo_synth_tb;
     points_old = 0;
     points_new = 0;
     points_same = 0;
+    header_time = 0;
+    bound_old_latest = -1000;
+    bound_new_earliest = 1000;
     lanes = 0;
     choice_value = 0;
     swept_status = ST_LOST;
@@ -989,8 +1015,11 @@ module echo_synth_tb;
           if (schedule_head != schedule_tail) fail("pulses left unsent");
           if (phase_advanced > 0 || !phase_prefix_open)
             $display("walk cut by the disarm had advanced %0d targets", phase_advanced);
-          if (points_old + points_new + points_same > 0)
+          if (points_old + points_new + points_same > 0) begin
             $display("swept walks: %0d old, %0d new, %0d alike", points_old, points_new, points_same);
+            $display("walk-read words: old value seen up to %0d cycles after the header, new from %0d",
+                     bound_old_latest, bound_new_earliest);
+          end
           $display("samples checked: %0d, nonzero: %0d", samples_checked, nonzero_checked);
           if (walk_figure > 0) $display("FIGURE update_cycles %0d", walk_figure);
           if (latency_count > 0) begin

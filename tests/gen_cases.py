@@ -489,8 +489,37 @@ def collide(lanes, indices):
     s.pulse(first + interval, 101)
     s.at(first + 400)
     s.walk_figure()
-    finish_run(s, first + interval + 3300)
+    s.at(first + interval + 3300)
+    last_cycle_grants(s, lanes)
+    finish_run(s, s.block_start + s.cost + 20)
     return s
+
+
+LAST_CYCLE_DELAY = 400
+
+
+def last_cycle_grants(s, lanes, length=8):
+    """Lane 1 granted a head in the head's last window cycle (design review, C4).
+
+    Echoes of gain zero hold every lane. A second silent echo takes lane 0
+    as soon as it is free, so lane 1, free seven samples before the due time
+    of the audible head, is the lowest free lane when that head is granted.
+    The two pulses lie an odd number of samples apart, so that one of them
+    meets the selection slot in the head's last window cycle (due time
+    less 6) and the other one cycle earlier.
+    """
+    base = LAST_CYCLE_DELAY
+    delays = {20: base, 21: base + 4, 22: base + 6, 24: base + length + 7, 25: base + length + 11}
+    if lanes > 3:
+        delays[23] = base + 8
+    for t, delay in delays.items():
+        s.write(m.TABLE + 2 * t, delay)
+        s.write(m.TABLE + 2 * t + 1, 6000 if t == 25 else 0)
+    s.write(m.TARGET_ENABLE, sum(1 << t for t in delays))
+    start = s.after() + LANDING + 10
+    s.pulse(start, 300)
+    s.pulse(start + 401, 301)
+    s.at(start + 401 + base + length + 60)
 
 
 # ---- exhaust ----------------------------------------------------------------------------
