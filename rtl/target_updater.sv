@@ -103,8 +103,10 @@ module target_updater (
   // ===========================================================================
 
   // A ring access is served only between walks and ahead of a waiting event.
-  // The cycle after an acknowledge is skipped, because the request is still
-  // seen high there.
+  // The cycle after an acknowledge is skipped, in case a requester still
+  // holds its request there. The register bank clears its request at the
+  // acknowledge itself, so with it the guard never acts (run record: mutant
+  // proofs).
   assign idle       = !walk_active && !ring_stage1 && !ring_stage2;
   assign serve_ring = idle && state_req && !ack_guard;
   assign event_take = idle && !serve_ring && armed && event_valid;
