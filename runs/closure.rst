@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. closure.rst : closure of the routed base, run by run
+.. ===========================================================================
+
+=========================================
+Run record: closure of the routed base
+=========================================
+
+1 Starting point
+================
+
+The routed ``base`` of the first closure pass (``runs/signoff.csv``) ended
+SIGNOFF OPEN with setup -2.09 ns and hold -1.77 ns at ss, 488 slew pins,
+651 antenna nets, 63 router and 121 DRC markers at the turned target
+table, about 300 global-route overflow carried into detailed routing,
+insertion delay up to 7.27 ns, port registers 1.04 ns from their mean and
+an idle ratio of 18.7%. This record follows the changes of the closure
+revision: the RTL changes (*Run record: RTL changes after the base*), the
+frozen outline, the upright target table, the clock tree from the
+floorplan, routing without overflow and the repair stages after routing.
+
+2 Floorplan
+===========
+
+Every run below uses the frozen outline (2075.06 x 1482.40 um) and
+placement density 0.53, on six threads.
+
++--------+-------------------------------------------+-----------+-----------+----------------+
+| Run    | Floorplan                                 | Placed    | Densest   | Global route   |
+|        |                                           | WNS (ns)  | region    | after the tree |
++========+===========================================+===========+===========+================+
+| ``up1``| Target table upright (MY) between the     | +0.66     | 61.8%     | 5,200 to       |
+|        | queues, channels over and under it open   |           |           | 16,000         |
+|        | (85.5 and 87.2 um)                        |           |           | overflow       |
++--------+-------------------------------------------+-----------+-----------+----------------+
+| ``c1`` | As ``up1``, both channels blocked as far  | 0.00      | 66.5%     | 770 overflow   |
+|        | east as the table reaches; closure RTL,   |           | (3 over   | (layer shares  |
+|        | core clock on the south edge, far-port    |           | 65%)      | 0.45, 0.35,    |
+|        | registers fixed over the north faces      |           |           | 0.10, 0.10)    |
++--------+-------------------------------------------+-----------+-----------+----------------+
+
+``up1`` placed 40,000 um2 of merge, updater, sample timer and pulse capture
+cells in the two channels west of the band, and their nets crossed the
+table: global routing after the tree kept 5,200 overflow at its best round
+and 16,000 at its last, most of it over the table (x 200 to 600 um, y 400 to
+1000 um). The channels beside the table therefore hold no cells (``c1``).
+That takes 80,000 um2 of rows from the placer, and three 100 um regions
+along the band's south edge (y 405 um, x 606, 1106 and 1206 um) then
+exceed 65% at placement. ``up1`` was synthesized while the RTL was being
+changed and its tree mixed two versions of the tree scripts, so only its
+floorplan figures are used here.
+
+3 Global routing without overflow
+=================================
+
+The flow's global route no longer keeps overflow: a route that ends with
+any stops the stage. On the placement and tree of ``c1`` (the tree of the
+committed scripts before the clock structure below), the first global
+route was repeated alone with other layer shares. Each run is one
+``global_route -congestion_iterations 30`` on ``4_cts.odb``, four threads.
+
++-----+----------------------------------+--------------------+--------------------------------------+
+| Run | Layer shares met1 to met4        | Overflow           | Where                                |
++=====+==================================+====================+======================================+
+| c1  | 0.45, 0.35, 0.10, 0.10 (flow)    | 1,051 (767 at      | Channel mouths between the oscillator|
+|     |                                  | round 20)          | tables and templates, the band's     |
+|     |                                  |                    | west end by the queues, the south    |
+|     |                                  |                    | row's port-0 faces                   |
++-----+----------------------------------+--------------------+--------------------------------------+
+| A   | As c1, clock nets on met1 to     | 816                | As c1                                |
+|     | met4 instead of met3 and met4    |                    |                                      |
++-----+----------------------------------+--------------------+--------------------------------------+
+| B   | 0.35, 0.25, 0.05, 0.05           | 75                 | Vertical, along the south row's      |
+|     |                                  |                    | port-0 faces (y 400 to 450 um)       |
++-----+----------------------------------+--------------------+--------------------------------------+
+| C   | 0.30, 0.20, 0, 0                 | 0                  |                                      |
++-----+----------------------------------+--------------------+--------------------------------------+
+
+About a third of the overflow of c1 lay in routing cells with no capacity,
+inside the macros' edges next to a full channel, so it was a symptom of the
+channels rather than of the cells at the faces. Moving the clock nets to
+every layer changed little. The remaining overflow of B was vertical, on
+met2 and met4, so C takes the reserve off met3 and met4 and lowers met2.
+The flow sets the shares of C in ``pre_global_route.tcl``. The cost falls
+on detailed routing, which now has fewer spare tracks than the global
+route assumes.
