@@ -107,6 +107,12 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # give back before the tree (tree_reserve.tcl).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
 
+# Each target's frequency and phase flops and its two gates are placed as
+# one cluster, so that a per-target gate drives a single leaf of the tree
+# (target_groups.tcl). The placer keeps clusters only in the session that
+# places, so this is the global placement step's own hook.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/target_groups.tcl
+
 # improve_placement stops with "bad optional access" on this floorplan,
 # though check_placement finds the legalized placement clean.
 export ENABLE_DPO             = 0
@@ -122,23 +128,19 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/check_placed.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Leaves of at most 30 registers within 80 um, and the first level's gates
-# and SRAM clock pins clustered by eights within 250 um, so that no stage of
-# the tree drives a net across the die. The builder moves a buffer that
-# falls on a blockage to the blockage's edge, which for the corridor and for
-# a macro flush with the core edge lies outside the rows, so the legalizer
-# moves them instead.
-#
-# The tree's nets take no non-default rule: double spacing on the roots of
-# the 76 gated subtrees crowded the channels beside the macros, and global
-# routing then stripped the rule net by net (run ub45-route).
+# The core clock's tree is built from the floorplan by clock_trunk.tcl
+# (through pre_cts.tcl): a root buffer by the south pin, taps over the band
+# and the channels, routed at double width and spacing, the unit and coarse
+# gates at the first level, always-on registers behind buffers in a gate's
+# place, and every register six cells from the pin. The builder runs on the
+# ring clock only (-clk_nets, set in pre_cts.tcl): on a listed core net it
+# would add levels by sink count and break the equal stage count.
 #
 # No dummy loads: the builder hung 313 inverters (5,100 um2) on its leaves
 # to even out their loads, and the hold repair behind them needed 943
 # buffers against 715 without (Run record: density after the tree).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
                                 -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
-                                -macro_clustering_size 8 -macro_clustering_max_diameter 250 \
                                 -apply_ndr none -dont_use_dummy_load
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1

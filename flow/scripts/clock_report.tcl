@@ -291,6 +291,134 @@ if {$corner eq "slow"} {
 }
 
 # -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# The latest register behind one clock gate and the latest behind two, cell
+# by cell from the port, against the budget at ss of the specification's
+# clock structure. The first cell is the root, cells ahead of the first
+# gate are the trunk, the last cell is the leaf, cells between the first
+# gate and the leaf (or the second gate) are the gated branch, and cells
+# from the second gate to the leaf count to that gate.
+set stage_titles {
+    root   "Pin and root buffer"
+    trunk  "Trunk"
+    gate   "Unit or coarse gate"
+    branch "Gated branch"
+    inner  "Per-target gate"
+    leaf   "Leaf"
+}
+set stage_budgets {
+    1 {root 0.50 trunk 1.20 gate 0.45 branch 0.80 leaf 0.35}
+    2 {root 0.50 trunk 1.20 gate 0.45 branch 0.41 inner 0.33 leaf 0.35}
+}
+
+proc clock_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+# Output pins of the cells from the port to a clock pin, nearest the port
+# first. A gate is followed through its clock pin, a buffer through its one
+# signal input.
+proc clock_cells {iterm} {
+    set cells {}
+    while {[$iterm getNet] ne "NULL" && [set driver [clock_driver $iterm]] ne ""} {
+        set cells [linsert $cells 0 $driver]
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+            if {[llength $inputs] != 1} {
+                error "clock_report: [$inst getName] on a clock path has [llength $inputs] inputs"
+            }
+            set iterm [lindex $inputs 0]
+        }
+    }
+    return $cells
+}
+
+proc is_gate {iterm} {
+    return [expr {[[$iterm getInst] findITerm GCLK] ne "NULL"}]
+}
+
+set stage_lines {}
+if {$corner eq "slow" && [dict exists $clock_pins core_clk]} {
+    set port [get_name [lindex [get_property [get_clocks core_clk] sources] 0]]
+    set latest {}
+    dict for {name pin} [dict get $clock_pins core_clk] {
+        set latency [rising_latency $pin $port]
+        if {$latency ne ""} {
+            lappend latest [list $latency $pin]
+        }
+    }
+    set found {}
+    foreach entry [lsort -real -decreasing -index 0 $latest] {
+        lassign $entry latency pin
+        set cells [clock_cells [sta::sta_to_db_pin $pin]]
+        set gates [llength [lmap cell $cells {expr {[is_gate $cell] ? $cell : [continue]}}]]
+        if {$gates in {1 2} && ![dict exists $found $gates]} {
+            dict set found $gates [list $latency $pin $cells]
+        }
+        if {[dict size $found] == 2} break
+    }
+    foreach gates {1 2} {
+        if {![dict exists $found $gates]} {
+            lappend stage_lines "" "core_clk: no register behind $gates clock gate[expr {$gates > 1 ? "s" : ""}]"
+            continue
+        }
+        lassign [dict get $found $gates] latency pin cells
+        set rows {}
+        set seen 0
+        set last [expr {[llength $cells] - 1}]
+        for {set i 0} {$i <= $last} {incr i} {
+            set cell [lindex $cells $i]
+            if {[is_gate $cell]} {
+                incr seen
+                set row [expr {$seen == 1 ? "gate" : "inner"}]
+            } elseif {$i == $last} {
+                set row leaf
+            } elseif {$seen == 0} {
+                set row [expr {$i == 0 ? "root" : "trunk"}]
+            } else {
+                set row [expr {$seen == 1 ? "branch" : "inner"}]
+            }
+            set at [rising_latency [sta::find_pin "[[$cell getInst] getName]/[[$cell getMTerm] getName]"] $port]
+            dict set rows $row [list [expr {$at * 1e9}] [expr {[dict exists $rows $row] ? [lindex [dict get $rows $row] 1] + 1 : 1}]]
+        }
+        lappend stage_lines ""
+        lappend stage_lines [format "core_clk latest register behind %d gate%s: %s at %.3f ns" \
+                                 $gates [expr {$gates > 1 ? "s" : ""}] [get_full_name $pin] [expr {$latency * 1e9}]]
+        lappend stage_lines [format "  %-22s %6s %12s %12s" stage cells "measured ns" "budget ns"]
+        set previous 0.0
+        set total_budget 0.0
+        foreach {row title} $stage_titles {
+            set budget [expr {[dict exists $stage_budgets $gates $row] ? [format %.2f [dict get $stage_budgets $gates $row]] : ""}]
+            if {![dict exists $rows $row] && $budget eq ""} continue
+            set measured ""
+            set count 0
+            if {[dict exists $rows $row]} {
+                lassign [dict get $rows $row] at count
+                set measured [format %.3f [expr {$at - $previous}]]
+                set previous $at
+            }
+            if {$row eq "leaf"} {
+                set measured [format %.3f [expr {$latency * 1e9 - $previous + ($measured eq "" ? 0.0 : $measured)}]]
+            }
+            if {$budget ne ""} {
+                set total_budget [expr {$total_budget + $budget}]
+            }
+            lappend stage_lines [format "  %-22s %6d %12s %12s" $title $count $measured $budget]
+        }
+        lappend stage_lines [format "  %-22s %6s %12.3f %12.2f" Total "" [expr {$latency * 1e9}] $total_budget]
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -328,6 +456,9 @@ dict for {clock groups} $results {
         }
     }
 }
+
+# Stages
+lappend lines {*}$stage_lines
 
 # Verdict
 lappend lines ""
