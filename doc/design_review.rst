@@ -92,3 +92,46 @@ The fixes of S1, S3 and S4 add a port and change when the merge selects, so
 the latency stage table and the ordering rules were written after them. The
 fix of S5 changes the basis of the outline rule, not its figure: the
 utilization is still 46%, taken over the area the cells occupy as placed.
+
+3 Closure revision
+==================
+
+The closure revision (clock structure, far read port of the lane pair,
+macro orientation, routing and outline) was reviewed the same way, by
+reading it against the requirements, the records of the routed base and the
+RTL. The findings and their coverage are below.
+
++------+-----------------------------------+----------+------------------------------------+-------------------------------+
+| ID   | Failing case                      | Severity | Fix                                | Covered by                    |
++======+===================================+==========+====================================+===============================+
+| C1   | A second gate level breaks the    | Serious  | Each target's flops placed as one  | ``make clock-report`` at ss,  |
+|      | insertion cap: root, trunk, coarse|          | cluster within about 100 um, so    | deepest per-target sink listed|
+|      | gate, a buffer for 64 gate pins,  |          | its gate drives one leaf; the      | stage by stage against the    |
+|      | the per-target gate, a centre     |          | budget is kept stage by stage      | budget (run record: closure   |
+|      | buffer and a leaf reach 3.6 to    |          | (``target_groups.tcl``,            | of the routed base, section 4)|
+|      | 4.0 ns against 3.5 ns             |          | ``clock_trunk.tcl``)               |                               |
++------+-----------------------------------+----------+------------------------------------+-------------------------------+
+| C2   | Gated and ungated registers arrive| Serious  | Unit gates driven from the tap     | ``signoff`` clocks check (port|
+|      | 1.25 ns apart, so the port        |          | nearest their unit; always-on      | registers within 0.5 ns of    |
+|      | registers lie 1.2 ns from their   |          | registers behind buffers in a      | their mean) and slack check on|
+|      | mean                              |          | gate's place, every register six   | the gating checks, both modes,|
+|      |                                   |          | cells from the pin                 | ss and ff                     |
++------+-----------------------------------+----------+------------------------------------+-------------------------------+
+| C3   | An unused SRAM port's clock tied  | Serious  | The unused port keeps its clock    | ``make clock-report`` (unused |
+|      | low leaves unclocked register pins|          | with its select tied high, fed     | SRAM pins within 3.5 ns) and  |
+|      | in timing                         |          | from the nearest tap without delay | ``signoff`` constrained check |
+|      |                                   |          | buffers                            |                               |
++------+-----------------------------------+----------+------------------------------------+-------------------------------+
+| C4   | Lane 1's two extra stages need    | Serious  | Lane 1 starts from the launch bus  | Bench ``collide`` (lane 1     |
+|      | more lead than the merge gives: a |          | in the launch cycle; the latency   | granted a head at due - 6),   |
+|      | head granted at its last eligible |          | stays one value                    | with the latency goal over all|
+|      | cycle would hang or play late     |          |                                    | runs                          |
++------+-----------------------------------+----------+------------------------------------+-------------------------------+
+| C5   | Re-deriving the outline after     | Serious  | Outline frozen at 2075.06 x        | ``signoff`` goals check on    |
+|      | freeze grows the die past its     |          | 1482.40 um                         | ``die_area_um2``; floorplan   |
+|      | goal                              |          |                                    | check "outline frozen" (fault |
+|      |                                   |          |                                    | ``grown_outline``)            |
++------+-----------------------------------+----------+------------------------------------+-------------------------------+
+| C6   | The reroute of changed nets is the| Minor    | The stop reproduced and its cause  | Run record: ECO on the routed |
+|      | step that failed before (DRT-1010)|          | found before an ECO relies on it   | database                      |
++------+-----------------------------------+----------+------------------------------------+-------------------------------+

@@ -84,3 +84,71 @@ met2 and met4, so C takes the reserve off met3 and met4 and lowers met2.
 The flow sets the shares of C in ``pre_global_route.tcl``. The cost falls
 on detailed routing, which now has fewer spare tracks than the global
 route assumes.
+
+4 Clock tree from the floorplan
+===============================
+
+The core clock's tree is built by ``clock_trunk.tcl`` and the targets'
+flops are clustered by ``target_groups.tcl`` (*echo_synth floorplan*,
+section 1). The runs below were made on copies of the ``up1`` placement
+(closure RTL with the coarse gate, upright table, core clock moved to the
+south edge), at ss with parasitics estimated from placement, three threads.
+``b2`` is the same placement with the tree scripts of the routed base.
+
++--------+---------------------------+--------------+-------------+--------------+-----------+-----------+
+| Run    | Tree and placement        | Insertion at | Port        | Clock pins   | Setup WNS | Idle      |
+|        |                           | ss (ns)      | registers   | over 150 ps  | after     | ratio     |
+|        |                           |              | from mean   | at tt        | repair    | (estimate)|
+|        |                           |              | (ns)        |              | (ns)      |           |
++========+===========================+==============+=============+==============+===========+===========+
+| ``b2`` | Builder tree, root buffer | 3.33 to 7.67 | 1.00        | 120          | -1.354    | 17.5%     |
+|        | trimmed on small gates    |              |             |              |           |           |
++--------+---------------------------+--------------+-------------+--------------+-----------+-----------+
+| ``f4`` | Tree from the floorplan,  | 2.01 to 3.40 | 0.34        | 0            | +0.062    | 15.2%     |
+|        | targets not grouped       |              |             |              |           |           |
++--------+---------------------------+--------------+-------------+--------------+-----------+-----------+
+| ``f5`` | Tree from the floorplan,  | 1.99 to 3.22 | 0.33        | 0            | +0.013    | 14.9%     |
+|        | each target's flops in one|              |             |              |           |           |
+|        | cluster                   |              |             |              |           |           |
++--------+---------------------------+--------------+-------------+--------------+-----------+-----------+
+
+Grouping brought each target's flops from a median half-perimeter of
+331 um to 82 um (at most 102 um), so that its gate drives one leaf, and the
+densest 100 um region after the tree stood at 63.6% with none over 65%
+(``b2``: 67.4%, six over). The clock buffers took 11,664 um2 in ``f5``
+against 15,965 um2 in ``b2``.
+
+The insertion budget of the two deepest sinks of ``f5`` (ns), planned
+against measured, from ``clock_report.tcl``:
+
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Stage                  | Unit gate | ``append_due[23]``  | Per-target| ``target[2].phase_value[13]`` |
+|                        | budget    |                     | budget    |                               |
++========================+===========+=====================+===========+===============================+
+| Pin and root buffer    | 0.50      | 0.664               | 0.50      | 0.664                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Trunk                  | 1.20      | 0.596               | 1.20      | 0.627                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Unit or coarse gate    | 0.45      | 0.358               | 0.45      | 0.481                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Gated branch           | 0.80      | 1.163               | 0.41      | 0.592                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Per-target gate        |           |                     | 0.33      | 0.512                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Leaf                   | 0.35      | 0.397               | 0.35      | 0.347                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+| Total                  | 3.30      | 3.178               | 3.24      | 3.223                         |
++------------------------+-----------+---------------------+-----------+-------------------------------+
+
+Two points differ from the plan. The tree does not keep every stage under
+0.15 pF: the root drives 0.41 pF and the centre buffers up to 0.35 pF,
+since each stage costs about 0.2 ns whatever it drives and one stage fewer
+saved 0.35 ns. The buffer below a unit gate stands beside the gate, not at
+the branch's centre, because the gate cell's output was too weak for the
+long wire (lane 0's gate took 1.13 ns into 0.24 pF). Always-on registers
+arrive at 2.47 to 3.00 ns, the SRAM clock pins, used and unused, at 1.99 to
+2.28 ns as unbalanced sinks, and the gates' clock pins at 1.26 to 1.30 ns
+(unit and coarse) and 2.26 to 2.39 ns (per-target). With one corner a
+session, the worst gate enable had +0.92 ns at ss (the control registers'
+gate) and the worst hold +0.05 ns at ff. These figures are estimates from
+placement; the routed figures are in section 5.
