@@ -9,7 +9,7 @@ Run record: closure of the routed base
 1 Starting point
 ================
 
-The routed ``base`` of the first closure pass (``runs/signoff.csv``) ended
+The routed base of the first closure pass (run ``base-r53``, ``runs/signoff.csv``) ended
 SIGNOFF OPEN with setup -2.09 ns and hold -1.77 ns at ss, 488 slew pins,
 651 antenna nets, 63 router and 121 DRC markers at the turned target
 table, about 300 global-route overflow carried into detailed routing,

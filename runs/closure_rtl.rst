@@ -9,12 +9,12 @@ Run record: RTL changes after the base
 1 Reasons from the routed base
 ==============================
 
-The full sign-off run of the routed ``base`` (``runs/signoff.csv``) and the
+The full sign-off run of the routed base of run ``base-r53`` (``runs/signoff.csv``) and the
 project's own reports on it gave the following, which the two RTL changes
 below answer.
 
 +--------------------------------------+----------------------------------+-------------------------------+
-| Figure on ``base``                   | Report                           | Change                        |
+| Figure on ``base-r53``               | Report                           | Change                        |
 +======================================+==================================+===============================+
 | Slew up to 5.0 ns at ss on lane 1's  | ``signoff run``, electrical      | Far read port registers       |
 | port-1 nets, which run from the      | check                            | (section 2)                   |

@@ -60,4 +60,12 @@ grx,RTL 436530 um2 scan chains,base (first route) tree; repair on the global rou
 fs,RTL 436530 um2 scan chains,orq with Q-only scan flops,tree (route stopped in detailed routing),0.32,0.00,,236,,524484,density_after_tree.rst
 fs53,RTL 436530 um2 scan chains,fs at placement density 0.53,detailed placement (DPL-0033 on a resized sample register flop),,,,,,,density_after_tree.rst
 r53,RTL 436530 um2 scan chains,fs at density 0.53 with room for the small gated groups' tree,tree,0.49,0.00,,,,,density_after_tree.rst
-base,RTL 436530 um2 scan chains,r53 placement and tree; repair on the global route and a second global route; ten detailed-route rounds,signoff run on the routed layout,-2.09,-17.70,-1.77,302,63,559492,density_after_tree.rst
+base-r53,RTL 436530 um2 scan chains,r53 placement and tree; repair on the global route and a second global route; ten detailed-route rounds,signoff run on the routed layout,-2.09,-17.70,-1.77,302,63,559492,density_after_tree.rst
+up1,RTL changing during synthesis,upright target table with open channels beside it,global route after the tree,0.66,0.00,,5193,,,closure.rst
+c1,closure RTL 442283 um2 scan chains,up1 with the channels beside the table blocked; far-port registers; core clock south,global route after the tree (old tree scripts),0.00,0.00,,1051,,,closure.rst
+c1-A,closure RTL 442283 um2 scan chains,c1 global route alone with clock nets on every layer,global route,,,,816,,,closure.rst
+c1-B,closure RTL 442283 um2 scan chains,c1 global route alone with layer shares 0.35 0.25 0.05 0.05,global route,,,,75,,,closure.rst
+c1-C,closure RTL 442283 um2 scan chains,c1 global route alone with layer shares 0.30 0.20 0 0,global route,,,,0,,,closure.rst
+b2,closure RTL scan chains,up1 placement with the old tree scripts (placement estimates),tree,-1.354,,,,,,closure.rst
+f4,closure RTL scan chains,up1 placement with the tree from the floorplan (placement estimates),tree,0.062,,,,,,closure.rst
+f5,closure RTL scan chains,up1 floorplan with target groups and the tree from the floorplan (placement estimates),tree,0.013,,,,,,closure.rst
