@@ -199,3 +199,4 @@ check-faults: place
 include mk/check.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/proofs.mk

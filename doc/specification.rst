@@ -156,8 +156,14 @@ The launch follows the selection by three cycles: the pop reads the entry's
 start phase and gain from ``u_queue_info`` and the frequency from the target
 state, and the lane is loaded at the latest three cycles before the due
 time. A refill takes four cycles from the pop, so one target can have an
-echo selected every four cycles. A lane can take a new echo that is due at
-least seven samples after its last template read.
+echo selected every four cycles.
+
+A lane is free from the cycle after the sample time of its echo's last
+template sample (section 3.5). Selections are made in every second cycle,
+and which cycles select depends on when the block was armed. A lane can
+therefore always take a new echo that is due at least eight samples after
+that last sample. Seven samples are enough only when its first free cycle is
+a selection cycle.
 
 An expired head never wins. It is popped on its own path and counted in
 ``BUSY_DROPS`` if every lane was busy or reserved in the cycle it expired,
@@ -172,10 +178,31 @@ and disarming clears every queue.
 -----------------
 
 A launched lane holds the target's due time ``D``, start phase, gain and
-per-sample frequency ``f`` (read from the target state at launch). It reads
-template sample ``k`` at sample time ``D + k`` for ``k`` = 0 to
-``TEMPLATE_LENGTH`` - 1. The lane is busy from its launch to its last
-template read. Its oscillator phase is 24 bits wide.
+per-sample frequency ``f`` (read from the target state at launch). Template
+sample ``k``, for ``k`` = 0 to ``TEMPLATE_LENGTH`` - 1, belongs to sample
+time ``D + k``. Lanes 0 and 2 read it on port 0 of their template and
+oscillator copies, with the address at the macro pins in the cycle with
+sample time ``D + k``. Every lane is busy from its launch to the cycle with
+sample time ``D + TEMPLATE_LENGTH - 1`` and free from the next cycle. The
+oscillator phase is 24 bits wide.
+
+Lane 1 reads port 1 of template A and oscillator table A, whose port-1
+pins face away from the logic (lane 3, at four lanes, reads port 1 of copy
+B in the same way). Its address and select pass a register placed by the
+port-1 pins, on the ungated core clock, and its read data passes the macro's
+capture flop and then a transport register on the lane's own clock. Lane 1
+therefore addresses two cycles ahead: sample ``k`` leaves its address
+register at ``D + k - 2``, stands at the pins at ``D + k - 1``, and reaches
+the lane at ``D + k + 2``, in stage E2 like the other lanes (section 3.6).
+
+Lane 1 starts in the cycle with sample time ``D - 3``. That is the launch
+cycle of a head selected in its last eligible cycle (``d`` = 6, section
+3.4), so lane 1, when launched in that cycle, starts from the launch bus
+and takes the start phase from it. Its start compare reads only the low
+four bits of ``D``, because a launch comes 3 to 13 samples ahead of the due
+time. Its last read leaves the address register at
+``D + TEMPLATE_LENGTH - 3``, and the lane reports busy for the two cycles
+after it, so that it is free in the same cycle as the other lanes.
 
 +------------------+-----------------------------------------------------------+
 | Quantity         | Definition                                                |
@@ -237,10 +264,35 @@ port cycle with sample time ``D + 10``.
 | E10   | Sample on the bus                                                |
 +-------+------------------------------------------------------------------+
 
+The stages up to E2 differ between the lanes, as given below. From E2 on
+every lane runs the stages above, and lane 1's output register is loaded in
+the same cycle as the others', so ``L`` is the same for every lane.
+
++-------+----------------------------------------+------------------------------------------+
+| Stage | Lanes 0 and 2 (port 0)                 | Lane 1 (port 1)                          |
++=======+========================================+==========================================+
+| E-3   |                                        | Start compare, or start from the launch  |
+|       |                                        | bus                                      |
++-------+----------------------------------------+------------------------------------------+
+| E-2   |                                        | Template address and oscillator phase    |
+|       |                                        | in the lane                              |
++-------+----------------------------------------+------------------------------------------+
+| E-1   | Start compare                          | Address and select registers by the      |
+|       |                                        | port-1 pins                              |
++-------+----------------------------------------+------------------------------------------+
+| E0    | Address and select at the macro pins   | Macro read; data after the falling edge  |
++-------+----------------------------------------+------------------------------------------+
+| E1    | Macro read; data after the falling     | Read data in capture flops               |
+|       | edge                                   |                                          |
++-------+----------------------------------------+------------------------------------------+
+| E2    | Read data in capture flops             | Read data in the transport register      |
++-------+----------------------------------------+------------------------------------------+
+
 The merge works ahead of E0: a head is selected from 16 cycles before its
 due time and at the latest 6 cycles before it, which covers the two-cycle
 selection, the launch read of ``u_queue_info`` (two cycles with its capture
-flop) and the lane load.
+flop) and the lane load. A head selected at the latest is launched in E-3,
+the cycle in which lane 1 starts.
 
 4 Memories
 ==========
@@ -263,14 +315,15 @@ address presented in cycle ``c`` gives data in the capture flop in cycle
 |                   |                                      | (priority)               |                |
 +-------------------+--------------------------------------+--------------------------+----------------+
 | ``u_template_a``, | ``sky130_sram_2kbyte_1rw1r_32x512_8``| Lane 0 or 2, ring write  | Lane 1 or 3    |
-| ``u_template_b``  |                                      |                          |                |
+| ``u_template_b``  |                                      |                          | (section 3.5)  |
 +-------------------+--------------------------------------+--------------------------+----------------+
 | ``u_sincos_a``,   | ``sky130_sram_1kbyte_1rw1r_32x256_8``| Lane 0 or 2, ring write  | Lane 1 or 3    |
-| ``u_sincos_b``    |                                      |                          |                |
+| ``u_sincos_b``    |                                      |                          | (section 3.5)  |
 +-------------------+--------------------------------------+--------------------------+----------------+
 
-Port 1 of the target table and queue memories carries no nets, which leaves
-those faces free for the floorplan. Memory word formats are in the interface
+Port 1 of the target table and queue memories, and of copy B at three
+lanes, is held deselected with only its clock connected, which leaves those
+faces free for the floorplan. Memory word formats are in the interface
 document, section 6.2. SRAM figures (read timing, power) rest on the kit's
 typical-only views and are estimates.
 
@@ -297,11 +350,17 @@ The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells in the
 ``clock_gate`` wrapper with the test enable from ``test_mode``. They sit at
 the first level of the tree: one for each lane, each group of eight heads,
-the updater, the queue control, each target's frequency and phase in the
-target state, the register bank and the output stage. The per-target gates
-also replace the enable multiplexer of every one of the 1,280 state flops. An armed block with no target enabled therefore clocks little
-beyond the tree's root, the sample counter, the pulse registers and the ring
-node.
+the updater, the queue control, the target state's launch register, the
+register bank and the output stage. The target state also has a coarse gate
+at that level, enabled by a target-state write, and each target's frequency
+and phase gate hangs behind it, so that none of those 64 clock pins toggles
+between writes. The per-target gates replace the enable multiplexer of every
+one of the 1,280 state flops. The coarse gate's output rests low while it is
+closed, which leaves every per-target latch open, so a per-target gate still
+opens in exactly the cycle of its own write. An armed block with no target
+enabled therefore clocks little beyond the tree's root, the sample counter,
+the pulse registers, the memories' capture flops, lane 1's registers by the
+port-1 pins and the ring node.
 
 5.2 Resets
 ----------
@@ -435,7 +494,8 @@ below, each under a watchdog.
 | idle           | Armed, no target enabled, pulses arriving: idle power          |
 +----------------+----------------------------------------------------------------+
 | collide        | Echoes due on one sample and at +1, +2, +3, +4, +5 (review R1, |
-|                | second review case 3), an extended target                      |
+|                | second review case 3), an extended target, lane 1 granted a    |
+|                | head in its last eligible cycle (review C4)                    |
 +----------------+----------------------------------------------------------------+
 | exhaust        | More coincident echoes than lanes; late entries; every pair of |
 |                | targets tied for the last lane, heads loaded in either order;  |
@@ -464,6 +524,15 @@ below, each under a watchdog.
 +----------------+----------------------------------------------------------------+
 | both_resets    | Both resets together at the minimum length from a random state |
 +----------------+----------------------------------------------------------------+
+
+An extra bench, ``gate_idle_tb``, repeats ``idle`` with a watch bound into
+every clock gate cell but the updater's and the register bank's, which take
+each event and its walk, and fails if a watched gate opens while the block is
+idle. It reads the gates inside the design, which the testbench may not do,
+so it is not one of the runs above. Sign-off runs it in the coverage and
+mutant checks only, and it does not count at a release. It catches a mutant
+that holds the output stage's gate open and changes no port (run record
+*Mutant proofs*).
 
 Every run that walks a pulse prints ``FIGURE update_cycles`` (its largest walk,
 read from ``WALK_MAX``), and every run that plays echoes checks that all of

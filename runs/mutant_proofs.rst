@@ -79,11 +79,12 @@ failure. ``make proofs`` runs the six short runs::
     invariant.sby request_reachable    FAIL      FAIL            1.5  updater_invariant.sv:94.24-94.43, step 2
     PROOFS PASS: 6 of 6 runs as expected
 
-Every run and its result are listed below. The short runs were made for this
-record on the RTL of commit ``4bf7e1b``. The long runs were made earlier, on
-the RTL of commit ``9f56dbd``, from variants that differ from those written
-by the script only in a comment of ``target_updater.sv`` and the order of
-two lines. ``output_mixer.sv``, ``control_regs.sv`` and ``clock_gate.sv`` are
+Every run and its result are listed below. The runs made for this record
+used the RTL of commit ``4bf7e1b``, the long ones with
+``run_proofs.py --long --limit 1200``. The earlier runs used the RTL of
+commit ``9f56dbd``, from variants that differ from those written by the
+script only in a comment of ``target_updater.sv`` and the order of two
+lines. ``output_mixer.sv``, ``control_regs.sv`` and ``clock_gate.sv`` are
 unchanged since, and ``target_updater.sv`` changed only in that comment.
 
 +------------------------------+----------+---------------------------------------------+-----------------+
@@ -110,15 +111,19 @@ unchanged since, and ``target_updater.sv`` changed only in that comment.
 | ``mixer.sby bmc``, smtbmc z3,| Pass     | Pass, 747 s earlier and 897 s for this      | Both            |
 | 60 steps                     |          | record                                      |                 |
 +------------------------------+----------+---------------------------------------------+-----------------+
-| ``updater_miter.sby pdr``,   | Pass     | Undecided: no result in 3,000 s, every      | Earlier         |
-| abc pdr                      |          | output solved or timed out up to frame 33   |                 |
+| ``updater_miter.sby pdr``,   | Pass     | Undecided: no result in 3,000 s earlier, or | Both            |
+| abc pdr                      |          | in 1,200 s for this record, every output    |                 |
+|                              |          | solved or timed out up to frame 33          |                 |
 +------------------------------+----------+---------------------------------------------+-----------------+
-| ``updater_miter.sby bmc``,   | Pass     | Undecided: no difference in frames 0 to 23  | Earlier         |
+| ``updater_miter.sby bmc``,   | Pass     | Undecided: no difference in frames 0 to 23  | Both            |
 | abc bmc3, 80 steps           |          | (12 core cycles), stopped by hand after     |                 |
-|                              |          | 13 minutes                                  |                 |
+|                              |          | 13 minutes earlier, and at the 1,200 s      |                 |
+|                              |          | limit for this record                       |                 |
 +------------------------------+----------+---------------------------------------------+-----------------+
 
 The long runs stay out of ``make proofs`` and are started with ``--long``.
+Because the two miter runs end undecided, that command ends in
+``PROOFS FAIL: 2 of 9 runs not as expected``.
 
 The script was also run on four bad inputs of its own, each of which ended
 in ``PROOFS FAIL`` with exit code 1.
@@ -143,11 +148,11 @@ in ``PROOFS FAIL`` with exit code 1.
 =============
 
 The direct miter of mutant 22, the register bank and updater against the
-same pair with the mutant, compared on every output, was not decided: PDR
-ran out of its 3,000 s and BMC reached 12 core cycles. That mutant's
-equivalence rests on the invariant proof and the induction argument of
-section 2, not on a miter. Sign-off's own proof of the mutant is also
-undecided, so it stays listed as a survivor there.
+same pair with the mutant, compared on every output, was not decided. In
+both attempts PDR reached frame 33 without a result and BMC reached 12 core
+cycles. That mutant's equivalence rests on the invariant proof and the
+induction argument of section 2, not on a miter. Sign-off's own proof of the
+mutant is also undecided, so it stays listed as a survivor there.
 
 Mutant 4 is caught only by ``gate_idle_tb``, which reads the gates inside the
 design. The extra bench does not count at a release, where the mutant

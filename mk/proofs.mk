@@ -1,0 +1,11 @@
+# =============================================================================
+# proofs.mk : formal proofs of the mutants that survive the bench
+# =============================================================================
+
+.PHONY: proofs
+
+PROOFS_BUILD ?= build/proofs
+
+# The long runs (mixer bmc, updater miter) are left out: add --long by hand.
+proofs:
+	python3 tests/proofs/run_proofs.py --rtl rtl --build $(PROOFS_BUILD)
