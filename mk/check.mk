@@ -18,4 +18,4 @@ function-checks:
 early-check: ci-flow
 	signoff run signoff/echo_synth.toml --early $(RESULTS)/3_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-check: model-test function-checks ci-flow early-check
+check: model-test function-checks proofs ci-flow early-check
