@@ -153,11 +153,9 @@ export ECHO_SYNTH_SDC         = $(SDC_FILE)
 # -----------------------------------------------------------------------------
 
 # Global routing must end with no overflow, after the tree and again after
-# its repair; a route that keeps overflow stops the stage. Timing-driven
-# global routing reserves room for critical nets: with it the route after
-# the tree kept 133 overflow along the south row's port-0 faces, and
-# without it none, on the same database (Run record: closure of the routed
-# base, section 3). Timing is repaired after the route instead.
+# its repair; a route that keeps overflow stops the stage. The route
+# reserves no room for critical nets, since timing is repaired after it
+# (post_global_route.tcl).
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
                                -critical_nets_percentage 0
 # The stage's own repair routes its changes incrementally; post_global_route.tcl
