@@ -85,6 +85,38 @@ The flow sets the shares of C in ``pre_global_route.tcl``. The cost falls
 on detailed routing, which now has fewer spare tracks than the global
 route assumes.
 
+On the first build of the committed flow with the tree from the floorplan
+(run ``base-grt-1``), the flow's route after the tree still kept 133
+overflow, and 125 with the timing reserve for critical nets taken off
+(``-critical_nets_percentage 0``, which stays, since timing is repaired
+after the route). The same route run alone on that database gave none,
+and 92 once the router's pin access ran first, as the flow runs it. Every
+remaining overflow lay in the global-route cells that hold the south row's
+port-0 faces (y 407.1 and 427.8 um), most along the south oscillator table
+(x 883 to 1242 um): with the face 0.8 um above a cell boundary, that cell
+has almost no vertical capacity, and the first row of cells over the
+table, from 413.4 um with the 5 um halo, had its pins in it. The halo on
+the north and south faces is therefore 7 um, so that the first row starts
+in the next cell. A grid origin moved by 0.8 um (``-grid_origin``) left the
+report unchanged, and moving the cells out of those rows after the tree
+failed legalization, so the change is made where the rows are cut.
+
++----------------+--------------------------------------------+--------------+
+| Run            | Route after the tree, database of          | Overflow     |
+|                | ``base-grt-1``                             |              |
++================+============================================+==============+
+| ``base-grt-1`` | Flow, timing reserve on                    | 133          |
++----------------+--------------------------------------------+--------------+
+| ``base-grt-2`` | Flow, timing reserve off                   | 125          |
++----------------+--------------------------------------------+--------------+
+| T0             | Alone, no pin access                       | 0            |
++----------------+--------------------------------------------+--------------+
+| T4             | Alone, pin access first                    | 92           |
++----------------+--------------------------------------------+--------------+
+| T5             | As T4, grid origin (0, 0.8 um)             | Same report  |
+|                |                                            | as T4        |
++----------------+--------------------------------------------+--------------+
+
 4 Clock tree from the floorplan
 ===============================
 
