@@ -153,10 +153,23 @@ ci-flow: place check-floorplan
 # =============================================================================
 
 # The README's picture, drawn from the final database
-.PHONY: layout-image
+.PHONY: layout-image congestion-image worst-paths
 layout-image: final
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/6_final.odb IMAGE_FILE=doc/images/routed.png \
 	    openroad -no_splash -exit flow/scripts/layout_image.tcl
+
+# Congestion of the second global route, and the worst paths at ss and ff
+# on its database with parasitics estimated from placement
+congestion-image: route
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/5_1_grt.odb IMAGE_FILE=doc/images/congestion.png \
+	    openroad -no_splash -exit -threads $(THREADS) flow/scripts/congestion_image.tcl
+
+worst-paths: route
+	for corner in slow fast; do \
+	    PATHS_CORNER=$$corner PATHS_DATABASE=$(RESULTS)/5_1_grt.odb PATHS_SDC=flow/sdc/echo_synth_func.sdc \
+	    PATHS_VIEWS=$(FLOW_BUILD)/views openroad -no_splash -exit -threads $(THREADS) flow/scripts/worst_paths.tcl \
+	        > $(REPORTS)/worst_paths.$$corner.rpt || exit 1; \
+	done
 
 # =============================================================================
 # Emission merge alone

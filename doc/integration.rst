@@ -95,13 +95,12 @@ met2, all on routing tracks at the die edge.
 ``core_clk`` enters at the south edge, in the middle of the channel between
 the south oscillator table and template B (x = 1312.15 um). Of the edge
 points that a channel reaches, it is the nearest to the centroid of the
-tree's sinks, which lies at x = 1122 um, y = 672 um on the routed run
-``base``. ``core_rst_n`` stays on the west edge beside ``ring_rst_n``,
+tree's sinks, which lay at x = 1122 um, y = 672 um on the routed run
+``base-r53``. ``core_rst_n`` stays on the west edge beside ``ring_rst_n``,
 because it is not a clock and feeds only the reset synchronizers of the two
-domains, which stand in the west part of the band. The west slot that
-``core_clk`` left is kept empty, so that every other pin keeps its place.
-The routed run ``base`` predates this change and has ``core_clk`` on the
-west edge at y = 527.34 um, and views built from it show it there.
+domains, which stand in the west part of the band. The routed run
+``base-r53`` predates this change and has ``core_clk`` on the west edge at
+y = 527.34 um, and views built from it show it there.
 
 The tables below are generated from the pin-order files by ``make
 pin-tables``, which lays each file out on the base floorplan. Groups are
@@ -117,17 +116,17 @@ The pins of stepping A are these.
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
 | Edge  | Pins, in order                                                     | Layer | First (um) | Last (um) | Pitch (um) |
 +=======+====================================================================+=======+============+===========+============+
-| west  | test_mode, scan_en, scan_in[0:7], scan_out[0:7]                    | met3  | 1068.62    | 1022.38   | 2.72       |
+| west  | test_mode, scan_en, scan_in[0:7], scan_out[0:7]                    | met3  | 1046.18    | 999.94    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | ring_in_valid, ring_in_sof, ring_in_data[0:15]                     | met3  | 1008.78    | 962.54    | 2.72       |
+| west  | ring_in_valid, ring_in_sof, ring_in_data[0:15]                     | met3  | 986.34     | 940.10    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | ring_out_valid, ring_out_sof, ring_out_data[0:15]                  | met3  | 948.94     | 902.70    | 2.72       |
+| west  | ring_out_valid, ring_out_sof, ring_out_data[0:15]                  | met3  | 926.50     | 880.26    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | ring_clk, ring_rst_n                                               | met3  | 889.10     | 886.38    | 2.72       |
+| west  | ring_clk, ring_rst_n                                               | met3  | 866.66     | 863.94    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | core_rst_n                                                         | met3  | 524.62     | 524.62    |            |
+| west  | core_rst_n                                                         | met3  | 545.02     | 545.02    |            |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | pulse_valid, pulse_time_load, pulse_time[0:31], pulse_number[0:15] | met3  | 511.02     | 377.74    | 2.72       |
+| west  | pulse_valid, pulse_time_load, pulse_time[0:31], pulse_number[0:15] | met3  | 531.42     | 398.14    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
 | east  | sample_valid, sample_i[0:23], sample_q[0:23]                       | met3  | 761.94     | 631.38    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
@@ -145,17 +144,17 @@ places. Its pins are these.
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
 | Edge  | Pins, in order                                                     | Layer | First (um) | Last (um) | Pitch (um) |
 +=======+====================================================================+=======+============+===========+============+
-| west  | test_mode, scan_en, scan_in[0:7], scan_out[0:7]                    | met3  | 1068.62    | 1022.38   | 2.72       |
+| west  | test_mode, scan_en, scan_in[0:7], scan_out[0:7]                    | met3  | 1046.18    | 999.94    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | ring_in_valid, ring_in_sof, ring_in_data[0:15]                     | met3  | 1008.78    | 962.54    | 2.72       |
+| west  | ring_in_valid, ring_in_sof, ring_in_data[0:15]                     | met3  | 986.34     | 940.10    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | ring_out_valid, ring_out_sof, ring_out_data[0:15]                  | met3  | 948.94     | 902.70    | 2.72       |
+| west  | ring_out_valid, ring_out_sof, ring_out_data[0:15]                  | met3  | 926.50     | 880.26    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | ring_clk, ring_rst_n                                               | met3  | 889.10     | 886.38    | 2.72       |
+| west  | ring_clk, ring_rst_n                                               | met3  | 866.66     | 863.94    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | core_rst_n                                                         | met3  | 524.62     | 524.62    |            |
+| west  | core_rst_n                                                         | met3  | 543.66     | 543.66    |            |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
-| west  | pulse_valid, pulse_time_load, pulse_time[0:31], pulse_number[0:15] | met3  | 511.02     | 377.74    | 2.72       |
+| west  | pulse_valid, pulse_time_load, pulse_time[0:31], pulse_number[0:15] | met3  | 530.06     | 396.78    | 2.72       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
 | north | sample_valid, sample_i[0:23], sample_q[0:23]                       | met2  | 941.85     | 1030.17   | 1.84       |
 +-------+--------------------------------------------------------------------+-------+------------+-----------+------------+
@@ -180,7 +179,7 @@ y = 11.63 um.
 The specification allows a static IR drop of 2% on each rail, and the drops
 of the block and of the parent add. The block takes 0.5% of it, from its
 supply pins to its cells, which leaves 1.5% to the parent's grid up to those
-pins. On the routed run ``base``, fed at its supply pins, the block dropped
+pins. On the routed run ``base-r53``, fed at its supply pins, the block dropped
 0.40% on ``vccd1`` and 0.41% on ``vssd1``, with 4 mW for each SRAM (an
 estimate).
 
@@ -194,7 +193,9 @@ clocks must run during reset, and each reset must be held low for at least
 200 ns (specification, section 5.4). After a core reset the time base must be
 loaded through ``pulse_time_load`` before the block is armed.
 
-The insertion delays of the routed run ``base`` are given below, from the
+The insertion delays of the routed run ``base-r53`` are given below (the
+tree before the closure revision; the closure configuration is not routed
+yet, and its tree gave 1.99 to 3.22 ns at ss on placement estimates), from the
 clock port to the clock pins of the port registers, which are the first
 registers behind every data input and the last in front of every output.
 They are measured with extracted parasitics, without on-chip variation

@@ -184,3 +184,59 @@ arrive at 2.47 to 3.00 ns, the SRAM clock pins, used and unused, at 1.99 to
 session, the worst gate enable had +0.92 ns at ss (the control registers'
 gate) and the worst hold +0.05 ns at ff. These figures are estimates from
 placement; the routed figures are in section 5.
+
+5 The committed flow, run ``base``
+==================================
+
+``make final`` on eight threads from the committed files at commit
+``3725a20`` (later commits change no stage input's content), with the
+7 um halo on the north and south faces:
+
++-------------------------------------+------------------------------------------------+
+| Stage                               | Result                                         |
++=====================================+================================================+
+| Synthesis                           | 60,433 cells, 442,311 um2 (cell_count.py)      |
++-------------------------------------+------------------------------------------------+
+| Placement                           | WNS -0.83 ns, TNS -201 ns at ss (flow report,  |
+|                                     | before the tree); densest 100 um region 72.1%, |
+|                                     | 18 regions over 65% with growth to come        |
+|                                     | (floorplan check)                              |
++-------------------------------------+------------------------------------------------+
+| Tree and its repair                 | setup met (one endpoint at -0.000 ns), 11 hold |
+|                                     | buffers                                        |
++-------------------------------------+------------------------------------------------+
+| Global route after the tree         | no overflow                                    |
++-------------------------------------+------------------------------------------------+
+| Repair on the global route          | 163 buffers, 126 resized; setup WNS +0.001 ns  |
+|                                     | on the global route's parasitics               |
++-------------------------------------+------------------------------------------------+
+| Second global route                 | no overflow                                    |
++-------------------------------------+------------------------------------------------+
+| Antenna repair                      | 6,130 diodes in five rounds, 9 nets left for   |
+|                                     | the router's repair                            |
++-------------------------------------+------------------------------------------------+
+| Timing on the routed guides'        | setup WNS +0.514 ns at ss, hold WNS +0.057 ns  |
+| database, placement estimates, one  | at ff, func mode, no TNS (``5_1_grt.odb``)     |
+| corner a session                    |                                                |
++-------------------------------------+------------------------------------------------+
+| Detailed routing                    | 71,314 markers after the first round, 52,704   |
+|                                     | after the second and 49,980 after the third,   |
+|                                     | about 13 minutes a round; stopped with the     |
+|                                     | session, not finished                          |
++-------------------------------------+------------------------------------------------+
+
+The global route leaves no overflow because met3 and met4 keep no reserve
+and met1 and met2 only 0.30 and 0.20, so it counts more tracks than the
+detailed router can use beside the pins and rails. The router's markers
+fall slowly from a high start: the first rounds of the base of run
+``base-r53``, routed from 0.45, 0.35, 0.10 and 0.10 with about 300 overflow,
+came down to 63 markers in ten rounds. The next run should route the
+global route of 0.35, 0.25, 0.05 and 0.05 (75 overflow on ``c1``, all at
+the faces that the 7 um halo now clears) and judge the first two rounds of
+detailed routing before committing to either.
+
+The congestion picture of this global route is ``doc/images/congestion.png``;
+the worst setup path at ss and hold path at ff on ``5_1_grt.odb`` are in
+``runs/closure_paths.txt``. There is no routed layout of this configuration
+yet, so there is no extracted timing, no ``signoff run`` of it, and no
+routed picture.
