@@ -219,10 +219,10 @@ placement; the routed figures are in section 5.
 | database, placement estimates, one  | at ff, func mode, no TNS (``5_1_grt.odb``)     |
 | corner a session                    |                                                |
 +-------------------------------------+------------------------------------------------+
-| Detailed routing                    | 71,314 markers after the first round, 52,704   |
-|                                     | after the second and 49,980 after the third,   |
-|                                     | about 13 minutes a round; stopped with the     |
-|                                     | session, not finished                          |
+| Detailed routing                    | 71,314 markers after the first round, 52,704,  |
+|                                     | 49,980 and 19,200 after the next three, about  |
+|                                     | 10 to 13 minutes a round; not finished in the  |
+|                                     | session that started it                        |
 +-------------------------------------+------------------------------------------------+
 
 The global route leaves no overflow because met3 and met4 keep no reserve

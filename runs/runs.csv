@@ -69,3 +69,6 @@ c1-C,closure RTL 442283 um2 scan chains,c1 global route alone with layer shares 
 b2,closure RTL scan chains,up1 placement with the old tree scripts (placement estimates),tree,-1.354,,,,,,closure.rst
 f4,closure RTL scan chains,up1 placement with the tree from the floorplan (placement estimates),tree,0.062,,,,,,closure.rst
 f5,closure RTL scan chains,up1 floorplan with target groups and the tree from the floorplan (placement estimates),tree,0.013,,,,,,closure.rst
+base-grt-1,closure RTL 442283 um2 scan chains,committed flow with the tree from the floorplan and target groups (5 um halo),global route after the tree (stopped: overflow),,,,133,,,closure.rst
+base-grt-2,closure RTL 442283 um2 scan chains,base-grt-1 without the global route's timing reserve,global route after the tree (stopped: overflow),,,,125,,,closure.rst
+base,closure RTL 442283 um2 scan chains,committed flow at 3725a20 (7 um halo on the north and south faces),detailed routing (19200 markers after four rounds; not finished),0.514,0.00,0.057,0,19200,,closure.rst

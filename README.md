@@ -27,7 +27,7 @@ table upright, built the core clock's tree from the floorplan with the
 clock pin on the south edge, and made global routing end with no overflow
 and antenna repair part of the flow. The committed flow (run `base`)
 passes placement, the tree and both global routes with no overflow;
-detailed routing stood at 49,980 markers after three rounds and did not
+detailed routing stood at 19,200 markers after four rounds and did not
 finish in the session that built it, because the global route now keeps
 no track reserve on met3 and met4 (*Run record: closure of the routed
 base*, section 5). There is therefore no `signoff run` of this
