@@ -219,21 +219,28 @@ placement; the routed figures are in section 5.
 | database, placement estimates, one  | at ff, func mode, no TNS (``5_1_grt.odb``)     |
 | corner a session                    |                                                |
 +-------------------------------------+------------------------------------------------+
-| Detailed routing                    | 71,314 markers after the first round, 52,704,  |
-|                                     | 49,980 and 19,200 after the next three, about  |
-|                                     | 10 to 13 minutes a round; not finished in the  |
-|                                     | session that started it                        |
+| Detailed routing                    | 71,314 markers after the first round, then     |
+|                                     | 52,704, 49,980, 19,200, 7,568, 3,805, 1,850,   |
+|                                     | 1,307, 1,078 and 297; 34 after round 21 and    |
+|                                     | none after round 29, in 2 h 03 min on eight    |
+|                                     | threads                                        |
++-------------------------------------+------------------------------------------------+
+| Antenna repair after detailed       | 143 nets over the rules; 476 diodes inserted,  |
+| routing                             | and the router's next pass started from 8,617  |
+|                                     | markers; not finished in the session that      |
+|                                     | started it                                     |
 +-------------------------------------+------------------------------------------------+
 
 The global route leaves no overflow because met3 and met4 keep no reserve
 and met1 and met2 only 0.30 and 0.20, so it counts more tracks than the
 detailed router can use beside the pins and rails. The router's markers
-fall slowly from a high start: the first rounds of the base of run
-``base-r53``, routed from 0.45, 0.35, 0.10 and 0.10 with about 300 overflow,
-came down to 63 markers in ten rounds. The next run should route the
-global route of 0.35, 0.25, 0.05 and 0.05 (75 overflow on ``c1``, all at
-the faces that the 7 um halo now clears) and judge the first two rounds of
-detailed routing before committing to either.
+fell slowly in its first three rounds and then steadily, and detailed
+routing ended clean: the first clean route of this block. The antenna
+repair that follows it inserted 476 diodes on 143 nets, which the router
+must route again; that pass, and the final report, GDS and sign-off run
+after it, did not fit in the session. The next build should start with the
+session, since the route stage alone takes about two and a half hours on
+eight threads.
 
 The congestion picture of this global route is ``doc/images/congestion.png``;
 the worst setup path at ss and hold path at ff on ``5_1_grt.odb`` are in

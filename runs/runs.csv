@@ -71,4 +71,4 @@ f4,closure RTL scan chains,up1 placement with the tree from the floorplan (place
 f5,closure RTL scan chains,up1 floorplan with target groups and the tree from the floorplan (placement estimates),tree,0.013,,,,,,closure.rst
 base-grt-1,closure RTL 442283 um2 scan chains,committed flow with the tree from the floorplan and target groups (5 um halo),global route after the tree (stopped: overflow),,,,133,,,closure.rst
 base-grt-2,closure RTL 442283 um2 scan chains,base-grt-1 without the global route's timing reserve,global route after the tree (stopped: overflow),,,,125,,,closure.rst
-base,closure RTL 442283 um2 scan chains,committed flow at 3725a20 (7 um halo on the north and south faces),detailed routing (19200 markers after four rounds; not finished),0.514,0.00,0.057,0,19200,,closure.rst
+base,closure RTL 442283 um2 scan chains,committed flow at 3725a20 (7 um halo on the north and south faces),detailed routing clean after 29 rounds; reroute after antenna repair not finished,0.514,0.00,0.057,0,0,,closure.rst

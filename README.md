@@ -11,7 +11,7 @@ ring.
 
 The picture is the closure configuration (run `base`) after its second
 global route, with the router's usage over the placed cells, drawn by
-`make congestion-image`; it has no routed layout yet. The datasheet is in `doc/`: the specification
+`make congestion-image`; it has no finished routed layout yet. The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
 notes and the design review table. Runs that decided something are
@@ -19,19 +19,19 @@ recorded in `runs/`.
 
 ## Status
 
-The block is **not signed off**, and its closure configuration is not yet
-routed in detail. The closure revision changed the RTL (lane 1 reads its
+The block is **not signed off**, and its closure configuration has no
+finished routed layout yet. The closure revision changed the RTL (lane 1 reads its
 far SRAM port through registers at the pins, and a coarse gate stands
 ahead of the 64 per-target gates), froze the outline, stood the target
 table upright, built the core clock's tree from the floorplan with the
 clock pin on the south edge, and made global routing end with no overflow
 and antenna repair part of the flow. The committed flow (run `base`)
-passes placement, the tree and both global routes with no overflow;
-detailed routing stood at 19,200 markers after four rounds and did not
-finish in the session that built it, because the global route now keeps
-no track reserve on met3 and met4 (*Run record: closure of the routed
-base*, section 5). There is therefore no `signoff run` of this
-configuration: every layout check stands in `signoff/pending` with the
+passes placement, the tree and both global routes with no overflow, and
+detailed routing ended with no marker after 29 rounds (2 h 03 min on
+eight threads). The antenna repair that follows it inserted 476 diodes on
+143 nets, and the router's pass over them did not finish in the session
+that built it (*Run record: closure of the routed base*, section 5).
+There is therefore no `signoff run` of this configuration: every layout check stands in `signoff/pending` with the
 best figure known and the figure of the previous routed layout (run
 `base-r53`, `runs/signoff.csv`), which was built from the RTL and
 floorplan before the closure revision.
@@ -58,7 +58,8 @@ parasitics estimated from placement, not extracted ones.
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
 | Region density | below 65% | 72.1% densest 100 um region at placement, 18 over with growth to come | `base`, floorplan check |
 | Global route | no overflow | none after the tree, none after repair | `base` |
-| Detailed route, DRC, LVS, antennas, IR drop | clean; 2% per rail | not run on this configuration (run `base-r53`: 63 router and 121 DRC markers at the turned table, 651 antenna nets, LVS clean, IR 0.41%) | `base-r53` |
+| Detailed route | no violation | none after 29 rounds, before the antenna repair after routing | `base` |
+| DRC, LVS, antennas, IR drop | clean; 2% per rail | not run on this configuration (run `base-r53`: 121 DRC markers at the turned table, 651 antenna nets, LVS clean, IR 0.41%); 143 antenna nets after detailed routing, in repair | `base`, `base-r53` |
 
 ## Cells by unit
 
