@@ -213,3 +213,4 @@ include mk/check.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/proofs.mk
+include mk/eco.mk

@@ -132,6 +132,9 @@ RTL. The findings and their coverage are below.
 |      | goal                              |          |                                    | check "outline frozen" (fault |
 |      |                                   |          |                                    | ``grown_outline``)            |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
-| C6   | The reroute of changed nets is the| Minor    | The stop reproduced and its cause  | Run record: ECO on the routed |
-|      | step that failed before (DRT-1010)|          | found before an ECO relies on it   | database                      |
+| C6   | The reroute of changed nets is the| Minor    | The stop reproduced and its cause  | Run record: post-route ECO    |
+|      | step that failed before (DRT-1010)|          | found before an ECO relies on it   | stage (extraction in the      |
+|      |                                   |          | (extraction rewrites the wires the | routing session; on run       |
+|      |                                   |          | router then misreads); extraction  | ``base-r53`` the stage took   |
+|      |                                   |          | and routing in separate sessions   | setup from -2.09 to -0.40 ns) |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+

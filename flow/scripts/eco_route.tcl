@@ -1,0 +1,394 @@
+# =============================================================================
+# eco_route.tcl : repair on extracted parasitics, reroute changed nets
+# =============================================================================
+
+# Run as: ECO_PHASE=timing|repair|route ECO_INPUT=... ECO_SDC=... ECO_VIEWS=...
+# ECO_REPORTS=... ECO_THREADS=... openroad -no_splash -exit eco_route.tcl
+# The repair phase also takes ECO_OUTPUT, ECO_SPEF_slow and ECO_SPEF_fast,
+# and optionally ECO_EDIT_TCL, sourced ahead of the repair. The route phase
+# takes ECO_OUTPUT and ECO_REROUTE, and ends with status 3 when it must be
+# run again (see there).
+#
+# Extraction rewrites every routed wire of the session's database in an
+# order that the detailed router of this OpenROAD misreads: a turn into a
+# point that carries a wire extension becomes one diagonal segment, and
+# detailed_route stops with DRT-1010 (Run record: post-route ECO stage).
+# The parasitics are therefore extracted in a timing session of their own,
+# and the repair session only reads them.
+
+foreach name {ECO_PHASE ECO_INPUT ECO_SDC ECO_VIEWS ECO_REPORTS ECO_THREADS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco_route: $name is not set"
+    }
+}
+set phase $::env(ECO_PHASE)
+if {$phase ni {timing repair route}} {
+    error "eco_route: unknown phase $phase"
+}
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+set_thread_count $::env(ECO_THREADS)
+
+# -----------------------------------------------------------------------------
+# Corners and design
+# -----------------------------------------------------------------------------
+
+set cell_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $cell_library/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $cell_library/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach corner {slow fast} {
+    set views [glob -nocomplain $::env(ECO_VIEWS)/*_$corner.lib]
+    if {[llength $views] != 2} {
+        error "eco_route: [llength $views] SRAM views for the $corner corner in $::env(ECO_VIEWS), expected 2"
+    }
+    foreach view $views {
+        read_liberty -corner $corner $view
+    }
+}
+
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# Port budgets count from the tree's mean arrival, which the SDC measures
+# when it is read, so it is read once the parasitics are in.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Route phase: detailed routing and fill
+# -----------------------------------------------------------------------------
+
+# An untouched pin whose access points all lie outside the router worker
+# that holds it stops detailed_route with DRT-1231. The pin's net is listed
+# in ECO_REROUTE, its wire is taken off and it is routed again along its
+# guides. That route starts in a new session: a second detailed_route after
+# a stopped one in the same session keeps shapes of the stopped one, whose
+# markers never clear (Run record: post-route ECO stage).
+if {$phase eq "route"} {
+    foreach name {ECO_OUTPUT ECO_REROUTE} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "eco_route: $name is not set"
+        }
+    }
+    set reroute {}
+    if {[file exists $::env(ECO_REROUTE)]} {
+        set file [open $::env(ECO_REROUTE)]
+        set reroute [split [string trim [read $file]] "\n"]
+        close $file
+    }
+    foreach name $reroute {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+
+    source [file join [file dirname [info script]] route_layers.tcl]
+    set route [list detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1]
+    if {[catch {tee -variable route_log $route} message]} {
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {![llength $pins]} {
+            error "eco_route: detailed_route failed: $message"
+        }
+        set file [open $::env(ECO_REROUTE) a]
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts $file [$net getName]
+            puts "eco_route: [$net getName] to be routed again for $pin"
+        }
+        close $file
+        exit 3
+    }
+
+    # Fillers are named by their row and site, so that every gap that the
+    # repair left alone gets back the fillers it had.
+    filler_placement \
+        [list sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8]
+    global_connect
+    check_placement -verbose
+
+    write_db $::env(ECO_OUTPUT)
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Timing phase: extraction and slack
+# -----------------------------------------------------------------------------
+
+# The slow corner takes the kit's maximum RC rules and the fast corner its
+# minimum ones. The platform's own rules hold a single nominal model.
+set rc_rules(slow) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules(fast) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Resistance of each cut layer, in ohms, from the kit's nominal LEF
+proc kit_cut_resistance {} {
+    set lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+    set layer ""
+    set type ""
+    set found {}
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+            set type $kind
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    close $lef
+    return $found
+}
+
+if {$phase eq "timing"} {
+    set cuts [kit_cut_resistance]
+    if {[dict size $cuts] != 5} {
+        error "eco_route: [dict size $cuts] cut layers with a resistance in the kit's LEF, expected 5"
+    }
+    dict for {layer ohms} $cuts {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+
+    set spef_prefix [file join $reports [file rootname [file tail $::env(ECO_INPUT)]]]
+    foreach corner {slow fast} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $spef_prefix.$corner.spef
+        read_spef -corner $corner $spef_prefix.$corner.spef
+    }
+    read_constraints
+
+    # Slack table
+    set table [open [file join $reports timing.rpt] w]
+    puts $table [format "%-8s %12s %12s %12s %12s %10s %10s" \
+                     corner setup_wns setup_tns hold_wns hold_tns setup_viol hold_viol]
+    foreach corner {slow fast} {
+        set counts {}
+        foreach min_max {max min} {
+            set paths [find_timing_paths -corner $corner -path_delay $min_max -slack_max 0.0 \
+                           -group_path_count 100000 -endpoint_path_count 1]
+            lappend counts [llength $paths]
+        }
+        puts $table [format "%-8s %12.3f %12.3f %12.3f %12.3f %10d %10d" $corner \
+                         [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+                         [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min] \
+                         {*}$counts]
+    }
+
+    # Port interfaces whose budgets differ between the steppings
+    puts $table ""
+    puts $table [format "%-8s %-10s %12s %12s" corner interface setup_wns hold_wns]
+    foreach corner {slow fast} {
+        foreach {interface direction} {pulse -from sample -to} {
+            set slacks {}
+            foreach min_max {max min} {
+                set ends [find_timing_paths -corner $corner -path_delay $min_max $direction [get_ports ${interface}_*]]
+                lappend slacks [sta::time_sta_ui [[lindex $ends 0] slack]]
+            }
+            puts $table [format "%-8s %-10s %12.3f %12.3f" $corner $interface {*}$slacks]
+        }
+    }
+    close $table
+    puts [exec cat [file join $reports timing.rpt]]
+
+    report_check_types -max_slew -max_capacitance -violators -format end > [file join $reports electrical.rpt]
+    foreach corner {slow fast} {
+        report_checks -corner $corner -path_delay max -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 > [file join $reports setup.$corner.rpt]
+        report_checks -corner $corner -path_delay min -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 > [file join $reports hold.$corner.rpt]
+    }
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair phase: parasitics
+# -----------------------------------------------------------------------------
+
+foreach name {ECO_OUTPUT ECO_SPEF_slow ECO_SPEF_fast} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "eco_route: $name is not set"
+    }
+}
+
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use [list sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*]
+
+source [file join [file dirname [info script]] route_layers.tcl]
+source [file join [file dirname [info script]] pre_global_route.tcl]
+
+remove_fillers
+
+# A net's pins with their cells' masters, places and orientations, and its
+# port shapes, so that a net whose pins changed or moved is found afterwards
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                               [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend entry [list [$bterm getName] [[$box getTechLayer] getName] \
+                                       [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+
+proc cell_places {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+set pins_before   [net_pins $block]
+set places_before [cell_places $block]
+
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+    source $::env(ECO_EDIT_TCL)
+}
+
+# Nets that the repair changes take the placement's estimate, and every
+# other net keeps its extracted parasitics, which are read over it. The
+# global route's estimate is of no use here: the repair could not build the
+# tree of some nets from the global route and stopped (RSZ-0074 in
+# repair_design, GRT-0703 in repair_timing), with the database's guides and
+# with a new global route alike.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_slow)
+read_spef -corner fast $::env(ECO_SPEF_fast)
+
+# Nets that the edit changed take the estimate again, since their extracted
+# parasitics name pins that they no longer have.
+set pins_edited [net_pins $block]
+dict for {name pins} $pins_edited {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+        error "eco_route: net $name not found in the timer"
+    }
+    est::estimate_parasitic_net $net
+}
+
+read_constraints
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+# Only new and resized cells move: every other placed cell is locked for
+# the legalizer and released after it.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} continue
+    if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Changed cells and nets
+# -----------------------------------------------------------------------------
+
+set places_after [cell_places $block]
+set added   0
+set resized 0
+set moved   0
+set removed 0
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $places_before $name] master location orient
+    if {$master ne [lindex $place 0]} {
+        incr resized
+    }
+    if {$location ne [lindex $place 1] || $orient ne [lindex $place 2]} {
+        incr moved
+    }
+}
+dict for {name place} $places_before {
+    if {![dict exists $places_after $name]} {
+        incr removed
+    }
+}
+
+set pins_after [net_pins $block]
+set rerouted 0
+set new_nets 0
+dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name]} {
+        incr new_nets
+        continue
+    }
+    if {[dict get $pins_before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+
+set counts [open [file join $reports changes.rpt] w]
+puts $counts [format "%-28s %8d" "cells added" $added]
+puts $counts [format "%-28s %8d" "cells resized" $resized]
+puts $counts [format "%-28s %8d" "cells moved" $moved]
+puts $counts [format "%-28s %8d" "cells removed" $removed]
+puts $counts [format "%-28s %8d" "nets rerouted" $rerouted]
+puts $counts [format "%-28s %8d" "nets new" $new_nets]
+close $counts
+puts [exec cat [file join $reports changes.rpt]]
+
+# -----------------------------------------------------------------------------
+# Global route of the changed nets
+# -----------------------------------------------------------------------------
+
+# A new global route gives the changed nets their guides. It stands in for
+# an incremental route, whose start before the repair is what lets the
+# repair reach the global route. Nets that keep their wires are not routed
+# again by the detailed router.
+# The global router's result varies from run to run on several threads, so
+# it runs on one.
+set_thread_count 1
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $reports congestion.rpt]
+set_thread_count $::env(ECO_THREADS)
+
+write_db $::env(ECO_OUTPUT)
+write_sdc [file rootname $::env(ECO_OUTPUT)].sdc

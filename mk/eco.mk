@@ -1,0 +1,76 @@
+# =============================================================================
+# eco.mk : repair after routing on extracted parasitics
+# =============================================================================
+
+.PHONY: eco
+
+# The detailed router's result depends on its thread count, so the ECO runs
+# on a count of its own, whatever THREADS is.
+ECO_THREADS = 4
+ECO_ROUTE   = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_VIEWS=$(FLOW_BUILD)/views \
+              ECO_THREADS=$(ECO_THREADS) openroad -no_splash -exit flow/scripts/eco_route.tcl
+
+ECO_INPUTS        = flow/scripts/eco_route.tcl flow/scripts/route_layers.tcl flow/scripts/pre_global_route.tcl \
+                    flow/scripts/tie_padding.tcl flow/sdc/echo_synth.sdc
+
+ECO_HASH        := $(call stage_hash,eco,,$(FINAL_HASH),$(ECO_INPUTS))
+
+ifneq ($(filter failed,$(ECO_HASH)),)
+$(error an ECO input is missing; see the message above)
+endif
+
+# -----------------------------------------------------------------------------
+# ECO stage
+# -----------------------------------------------------------------------------
+
+# eco_stage: flow variant written, SDC, edit script and settings of the
+# repair session, each possibly empty. The routed database of VARIANT is
+# extracted and timed in one session, repaired and routed globally in a
+# second, and routed in detail in a third, which is run again with more
+# nets to reroute while it ends with status 3 (DRT-1231). The flow's own
+# final report and GDS steps then finish the new variant. Extraction and
+# routing never share a session (Run record: post-route ECO stage).
+ECO_ATTEMPTS = 4
+
+define eco_stage
+	rm -rf $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1) $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)
+	mkdir -p $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1) $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1) \
+	    $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)
+	ECO_PHASE=timing ECO_INPUT=$(RESULTS)/6_final.odb ECO_SDC=$(2) \
+	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before \
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_before.log 2>&1
+	$(4) ECO_PHASE=repair ECO_INPUT=$(RESULTS)/6_final.odb ECO_SDC=$(2) ECO_EDIT_TCL=$(3) \
+	    ECO_OUTPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
+	    ECO_SPEF_slow=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.slow.spef \
+	    ECO_SPEF_fast=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.fast.spef \
+	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_repair \
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_repair.log 2>&1
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    status=0; \
+	    ECO_PHASE=route ECO_SDC=$(2) \
+	        ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
+	        ECO_OUTPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_1_fill.odb \
+	        ECO_REROUTE=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_route/reroute_nets.txt \
+	        ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_route \
+	        $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_route.$$attempt.log 2>&1 || status=$$?; \
+	    test $$status -eq 3 || break; \
+	done; \
+	test $$status -eq 0
+	cp $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.sdc $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	ECO_PHASE=timing ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_final.odb ECO_SDC=$(2) \
+	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_after \
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_after.log 2>&1
+	cat $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/timing.rpt \
+	    $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_repair/changes.rpt \
+	    $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_after/timing.rpt
+endef
+
+# The repair after detailed routing, on extracted parasitics, written as
+# the flow variant VARIANT_eco
+eco: $(STAMPS)/eco.$(ECO_HASH)
+
+$(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(STAMPS)/eco.*
+	$(call eco_stage,$(VARIANT)_eco,flow/sdc/echo_synth.sdc,,)
+	touch $@
