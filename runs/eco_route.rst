@@ -66,7 +66,7 @@ coordinates in um):
 +------------------+-------------------------------------------------------------+
 | Database         | Encoding of the stub                                        |
 +==================+=============================================================+
-| routed ``base-r53``  | three paths: (34.27, 287.30)-(34.50, 287.30),               |
+| routed ``base``  | three paths: (34.27, 287.30)-(34.50, 287.30),               |
 |                  | (34.50, 287.30)-(34.50, 287.65),                            |
 |                  | (34.50, 287.65)-(35.42, 287.65) with extension 0            |
 +------------------+-------------------------------------------------------------+
@@ -163,7 +163,7 @@ detailed routing does; capped and uncapped, the router gave the same
 markers round by round on the same input, on both repairs tried.
 
 6 Repair of the routed ``base-r53``
-===============================
+===================================
 
 The repair phase (one-thread global route) and the capped route phase ran
 on a copy of the routed ``base-r53``, four threads. The first route session
@@ -203,7 +203,7 @@ section 4 (its figures on the ``base-r53`` equal the full sign-off run's to the
 picosecond):
 
 +------------------------------+------------------------+------------------------+
-| Figure (func unless shift)   | ``base-r53``               | After the ECO          |
+| Figure (func unless shift)   | ``base``               | After the ECO          |
 +==============================+========================+========================+
 | Setup WNS / TNS, ss          | -2.091 / -17.697 ns,   | -0.397 / -0.801 ns,    |
 |                              | 32 endpoints           | 5 endpoints            |
