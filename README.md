@@ -133,6 +133,11 @@ regenerates the bench's cases in `tests/cases/` from the reference model,
 and `make layout-image` draws the routed picture from the final database
 once there is one.
 
+`make eco` runs the repair after routing on extracted parasitics and
+reroutes only the changed nets, in sessions that never extract and route
+together (*Run record: post-route ECO stage*); its phases were run by hand
+on the routed layout of run `base-r53`, not yet through make.
+
 The pin order of each stepping is a source file in `flow/pins/`.
 `make handoff` writes the hand-off views of each stepping from its routed
 database into `build/handoff/` (GDS, LEF abstract, Liberty at ss, tt and
