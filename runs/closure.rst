@@ -226,9 +226,9 @@ placement; the routed figures are in section 5.
 |                                     | threads                                        |
 +-------------------------------------+------------------------------------------------+
 | Antenna repair after detailed       | 143 nets over the rules; 476 diodes inserted,  |
-| routing                             | and the router's next pass started from 8,617  |
-|                                     | markers; not finished in the session that      |
-|                                     | started it                                     |
+| routing                             | and the router's next pass ended its first     |
+|                                     | round with 12,481 markers and was stopped with |
+|                                     | the session                                    |
 +-------------------------------------+------------------------------------------------+
 
 The global route leaves no overflow because met3 and met4 keep no reserve
@@ -237,8 +237,11 @@ detailed router can use beside the pins and rails. The router's markers
 fell slowly in its first three rounds and then steadily, and detailed
 routing ended clean: the first clean route of this block. The antenna
 repair that follows it inserted 476 diodes on 143 nets, which the router
-must route again; that pass, and the final report, GDS and sign-off run
-after it, did not fit in the session. The next build should start with the
+must route again; that pass (12,481 markers after its first round), and
+the final report, GDS and sign-off run after it, did not fit in the
+session, and the stage writes no database before the antenna repair, so
+the clean route was lost with it. The route stage should write the
+detailed route before its antenna repair. The next build should start with the
 session, since the route stage alone takes about two and a half hours on
 eight threads.
 
