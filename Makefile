@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = flow/pins/echo_synth.pins flow/sdc/echo_synth.sdc flow/script
                    flow/scripts/route_layers.tcl flow/scripts/supply_pins.tcl
 PLACE_INPUTS     = flow/scripts/pre_global_place.tcl flow/scripts/far_port_register.tcl flow/scripts/target_groups.tcl flow/scripts/tree_reserve.tcl flow/scripts/output_register.tcl flow/scripts/tie_padding.tcl flow/scripts/check_placed.tcl flow/scripts/scan_stitch.tcl
 CTS_INPUTS       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_trunk.tcl
-ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/post_detail_route.tcl
 FINAL_INPUTS     =
 
 stage_hash = $(shell python3 flow/scripts/stage_hash.py --config flow/config.mk $(2) --previous "$(3)" -- $(4) || echo failed)

@@ -166,5 +166,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
 # Antennas are repaired in post_global_route.tcl with a ratio margin, and
-# the router repairs what is left after detailed routing.
+# what is left after detailed routing is repaired by post_detail_route.tcl,
+# which first writes the detailed route (5_2_route_drt.odb).
 export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/post_detail_route.tcl
