@@ -152,10 +152,10 @@ ci-flow: place check-floorplan
 # Layout picture
 # =============================================================================
 
-# The README's picture, drawn from the final database
+# The README's picture, drawn from the signed database
 .PHONY: layout-image congestion-image worst-paths
-layout-image: final
-	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/6_final.odb IMAGE_FILE=doc/images/routed.png \
+layout-image: eco
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(SIGNED_RESULTS)/6_final.odb IMAGE_FILE=doc/images/routed.png \
 	    openroad -no_splash -exit flow/scripts/layout_image.tcl
 
 # Congestion of the second global route, and the worst paths at ss and ff

@@ -4,72 +4,78 @@
 
 .PHONY: signoff signoff-run own-checks four-state scan-flush clock-report utilization idle-power
 
-FINAL_NETLIST = $(RESULTS)/6_final.v
+# The signed layout is the post-route ECO stage's variant of VARIANT
+# (mk/eco.mk), so every check below runs on it.
+SIGNED         = $(VARIANT)_eco
+SIGNED_RESULTS = $(FLOW_BUILD)/results/sky130hd/echo_synth/$(SIGNED)
+SIGNED_REPORTS = $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(SIGNED)
+
+FINAL_NETLIST = $(SIGNED_RESULTS)/6_final.v
 OWN_CHECKS    = $(PROJECT_DIR)/build/own
 
 # No control output unknown after reset, four-state, on the final netlist
-four-state: final
+four-state: eco
 	python3 flow/scripts/four_state.py --netlist $(FINAL_NETLIST) --build $(OWN_CHECKS)/four_state
 
 # Clock insertion delay and skew, in one session for each mode and corner,
 # since a session with several corners mixes their latencies. The routed
 # extraction serves every corner unless a corner is given its own.
-CLOCK_DATABASE     ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF         ?= $(RESULTS)/6_final.spef
+CLOCK_DATABASE     ?= $(SIGNED_RESULTS)/6_final.odb
+CLOCK_SPEF         ?= $(SIGNED_RESULTS)/6_final.spef
 CLOCK_SPEF_slow    ?= $(CLOCK_SPEF)
 CLOCK_SPEF_fast    ?= $(CLOCK_SPEF)
 CLOCK_SPEF_typical ?= $(CLOCK_SPEF)
 
-clock-report: final
-	mkdir -p $(REPORTS)/clock $(LOGS)
+clock-report: eco
+	mkdir -p $(SIGNED_REPORTS)/clock $(LOGS)
 	spef_slow="$(CLOCK_SPEF_slow)"; spef_fast="$(CLOCK_SPEF_fast)"; spef_typical="$(CLOCK_SPEF_typical)"; \
 	failed=""; \
 	for mode in func shift; do \
 	    for corner in slow fast typical; do \
 	        spef=spef_$$corner; \
-	        rm -f $(REPORTS)/clock/$$mode.$$corner.rpt; \
+	        rm -f $(SIGNED_REPORTS)/clock/$$mode.$$corner.rpt; \
 	        CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	        CLOCK_SPEF=$${!spef} CLOCK_VIEWS=$(FLOW_BUILD)/views \
-	        CLOCK_REPORT=$(REPORTS)/clock/$$mode.$$corner.rpt \
+	        CLOCK_REPORT=$(SIGNED_REPORTS)/clock/$$mode.$$corner.rpt \
 	        openroad -no_splash -exit -threads $(THREADS) flow/scripts/clock_report.tcl \
 	            > $(LOGS)/clock.$$mode.$$corner.log 2>&1 || failed="$$failed $$mode.$$corner"; \
-	        echo "$$mode.$$corner  $$(tail -n 1 $(REPORTS)/clock/$$mode.$$corner.rpt 2>/dev/null || echo 'no report')"; \
+	        echo "$$mode.$$corner  $$(tail -n 1 $(SIGNED_REPORTS)/clock/$$mode.$$corner.rpt 2>/dev/null || echo 'no report')"; \
 	    done; \
 	done; \
 	test -z "$$failed" || { echo "clock-report: failed at$$failed"; exit 1; }
 
 # Utilization of the synthesized netlist and of the layout, both over the
 # core area that the macros leave free
-UTILIZATION_DB ?= $(RESULTS)/6_final.odb
+UTILIZATION_DB ?= $(SIGNED_RESULTS)/6_final.odb
 
-utilization: final
+utilization: eco
 	$(OPENROAD_PYTHON) flow/scripts/density.py $(UTILIZATION_DB) \
 	    --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
-	    --json $(REPORTS)/utilization.json | tee $(REPORTS)/utilization.rpt
+	    --json $(SIGNED_REPORTS)/utilization.json | tee $(SIGNED_REPORTS)/utilization.rpt
 
 # Scan shift through every chain, four-state, on the final netlist
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-scan-flush: final
-	mkdir -p $(REPORTS)
-	python3 flow/scripts/scan_flush.py $(SCAN_NETLIST) --work $(OWN_CHECKS)/scan_flush | tee $(REPORTS)/scan_flush.rpt
+scan-flush: eco
+	mkdir -p $(SIGNED_REPORTS)
+	python3 flow/scripts/scan_flush.py $(SCAN_NETLIST) --work $(OWN_CHECKS)/scan_flush | tee $(SIGNED_REPORTS)/scan_flush.rpt
 
 # Idle standard-cell power against full load, each over its own bench window
-IDLE_POWER_DATABASE ?= $(RESULTS)/6_final.odb
-IDLE_POWER_SPEF     ?= $(RESULTS)/6_final.spef
+IDLE_POWER_DATABASE ?= $(SIGNED_RESULTS)/6_final.odb
+IDLE_POWER_SPEF     ?= $(SIGNED_RESULTS)/6_final.spef
 
-idle-power: final
-	mkdir -p $(REPORTS)
+idle-power: eco
+	mkdir -p $(SIGNED_REPORTS)
 	python3 flow/scripts/idle_power.py --database $(IDLE_POWER_DATABASE) --spef $(IDLE_POWER_SPEF) \
 	    --macro-liberty $(wildcard $(FLOW_BUILD)/views/*_slow.lib) \
-	    --out $(OWN_CHECKS)/idle_power/$(VARIANT) --threads 4 | tee $(REPORTS)/idle_power.rpt
+	    --out $(OWN_CHECKS)/idle_power/$(SIGNED) --threads 4 | tee $(SIGNED_REPORTS)/idle_power.rpt
 
 OWN_CHECK_TARGETS = four-state scan-flush clock-report utilization idle-power
 
 # The sign-off command first, then every own check, each run even when an
 # earlier one failed; the target fails if any of them did.
-signoff-run: final
-	signoff run signoff/echo_synth.toml -j $(THREADS) --out $(SIGNOFF_OUT)/full
+signoff-run: eco
+	signoff run signoff/echo_synth.toml -D variant=$(SIGNED) -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
 # A failing own check whose target stands in signoff/pending (dashes as
 # underscores, as in clock_report) is a listed miss. A listed check that
@@ -89,7 +95,7 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -295,7 +295,9 @@ report_worst_slack -min -digits 3
 # Repair
 # -----------------------------------------------------------------------------
 
-repair_design
+# The changed nets are timed on placement estimates, which fall short of
+# the extraction at the slow corner, so slew and capacitance keep a margin.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
@@ -306,13 +308,33 @@ report_worst_slack -min -digits 3
 # -----------------------------------------------------------------------------
 
 # Only new and resized cells move: every other placed cell is locked for
-# the legalizer and released after it.
+# the legalizer and released after it. A fixed cell that repair widened
+# (the output and far-port registers) cannot move, so the placed cells that
+# it now overlaps stay free to make room for it.
+set widened {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} continue
+    if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} continue
+    lappend widened [$inst getBBox]
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {![dict exists $places_before $name]} continue
     if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    set overlaps 0
+    foreach fixed $widened {
+        if {[$box xMin] < [$fixed xMax] && [$fixed xMin] < [$box xMax]
+            && [$box yMin] < [$fixed yMax] && [$fixed yMin] < [$box yMax]} {
+            set overlaps 1
+            break
+        }
+    }
+    if {$overlaps} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -386,6 +408,13 @@ puts [exec cat [file join $reports changes.rpt]]
 # again by the detailed router.
 # The global router's result varies from run to run on several threads, so
 # it runs on one.
+# The routed wires already hold the pin access for which
+# pre_global_route.tcl keeps back part of met1 and met2, so that reserve is
+# dropped here. Counted on top of the wires, it left dense regions nearly
+# full, and changed nets there took guides a millimetre or more longer than
+# their routes had been (Run record: post-route ECO stage, section 7).
+set_global_routing_layer_adjustment met1 0.0
+set_global_routing_layer_adjustment met2 0.0
 set_thread_count 1
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $reports congestion.rpt]
 set_thread_count $::env(ECO_THREADS)
