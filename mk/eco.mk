@@ -26,10 +26,12 @@ endif
 # eco_stage: flow variant written, SDC, edit script and settings of the
 # repair session, each possibly empty. The routed database of VARIANT is
 # extracted and timed in one session, repaired and routed globally in a
-# second, and routed in detail in a third, which is run again with more
-# nets to reroute while it ends with status 3 (DRT-1231). The flow's own
-# final report and GDS steps then finish the new variant. Extraction and
-# routing never share a session (Run record: post-route ECO stage).
+# second, given fresh guides for its changed nets from a global route of the
+# whole design in a third, and routed in detail in a fourth, which is run
+# again with more nets to reroute while it ends with status 3 (DRT-1231). The
+# flow's own final report and GDS steps then finish the new variant.
+# Extraction and routing never share a session (Run record: post-route ECO
+# stage).
 ECO_ATTEMPTS = 4
 
 define eco_stage
@@ -45,9 +47,15 @@ define eco_stage
 	    ECO_SPEF_fast=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.fast.spef \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_repair \
 	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_repair.log 2>&1
+	ECO_PHASE=guides ECO_SDC=$(2) \
+	    ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
+	    ECO_GUIDES=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/eco.guide \
+	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_guides \
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_guides.log 2>&1
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	    status=0; \
 	    ECO_PHASE=route ECO_SDC=$(2) \
+	        ECO_GUIDES=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/eco.guide \
 	        ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
 	        ECO_OUTPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_1_fill.odb \
 	        ECO_REROUTE=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_route/reroute_nets.txt \

@@ -2,12 +2,13 @@
 # eco_route.tcl : repair on extracted parasitics, reroute changed nets
 # =============================================================================
 
-# Run as: ECO_PHASE=timing|repair|route ECO_INPUT=... ECO_SDC=... ECO_VIEWS=...
-# ECO_REPORTS=... ECO_THREADS=... openroad -no_splash -exit eco_route.tcl
+# Run as: ECO_PHASE=timing|repair|guides|route ECO_INPUT=... ECO_SDC=...
+# ECO_VIEWS=... ECO_REPORTS=... ECO_THREADS=... openroad -no_splash -exit eco_route.tcl
 # The repair phase also takes ECO_OUTPUT, ECO_SPEF_slow and ECO_SPEF_fast,
-# and optionally ECO_EDIT_TCL, sourced ahead of the repair. The route phase
-# takes ECO_OUTPUT and ECO_REROUTE, and ends with status 3 when it must be
-# run again (see there).
+# and optionally ECO_EDIT_TCL, sourced ahead of the repair. The guides
+# phase takes ECO_GUIDES, which the route phase reads when it is set. The
+# route phase takes ECO_OUTPUT and ECO_REROUTE, and ends with status 3 when
+# it must be run again (see there).
 #
 # Extraction rewrites every routed wire of the session's database in an
 # order that the detailed router of this OpenROAD misreads: a turn into a
@@ -22,7 +23,7 @@ foreach name {ECO_PHASE ECO_INPUT ECO_SDC ECO_VIEWS ECO_REPORTS ECO_THREADS} {
     }
 }
 set phase $::env(ECO_PHASE)
-if {$phase ni {timing repair route}} {
+if {$phase ni {timing repair guides route}} {
     error "eco_route: unknown phase $phase"
 }
 set reports $::env(ECO_REPORTS)
@@ -59,6 +60,37 @@ proc read_constraints {} {
 }
 
 # -----------------------------------------------------------------------------
+# Guides phase: a global route of every net from scratch
+# -----------------------------------------------------------------------------
+
+# The repair session's global route counts the kept wires as full usage,
+# so changed nets in dense regions took guides up to a millimetre longer
+# than their old routes, and the early routed look lost 6 ns of setup after
+# the ECO (Run record: closure of the routed base, section 6). Here every
+# signal wire is taken off and the whole design is routed globally as the
+# flow's route stage does, with its layer reserves and no overflow
+# allowed; the route phase gives the changed nets these guides, and the
+# detailed router makes room for them among the kept wires.
+if {$phase eq "guides"} {
+    if {![info exists ::env(ECO_GUIDES)] || $::env(ECO_GUIDES) eq ""} {
+        error "eco_route: ECO_GUIDES is not set"
+    }
+    source [file join [file dirname [info script]] route_layers.tcl]
+    source [file join [file dirname [info script]] pre_global_route.tcl]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set_thread_count 1
+    global_route -congestion_iterations 30 -congestion_report_file [file join $reports guides_congestion.rpt]
+    write_guides $::env(ECO_GUIDES)
+    exit
+}
+
+# -----------------------------------------------------------------------------
 # Route phase: detailed routing and fill
 # -----------------------------------------------------------------------------
 
@@ -87,6 +119,42 @@ if {$phase eq "route"} {
         }
     }
 
+    # Guides of the changed nets from the guides phase
+    if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) ne ""} {
+        set file [open [file rootname $::env(ECO_INPUT)].nets]
+        set changed [split [string trim [read $file]] "\n"]
+        close $file
+        set boxes {}
+        set file [open $::env(ECO_GUIDES)]
+        set name ""
+        while {[gets $file line] >= 0} {
+            set fields [split [string trim $line]]
+            if {[llength $fields] == 1 && $line ni {( )}} {
+                set name [lindex $fields 0]
+            } elseif {[llength $fields] == 5} {
+                dict lappend boxes $name $fields
+            }
+        }
+        close $file
+        set tech [ord::get_db_tech]
+        set replaced 0
+        foreach name $changed {
+            if {$name eq ""} continue
+            if {![dict exists $boxes $name]} {
+                error "eco_route: no fresh guide for the changed net $name"
+            }
+            set net [$block findNet $name]
+            $net clearGuides
+            foreach box [dict get $boxes $name] {
+                lassign $box x0 y0 x1 y1 layer
+                set layer [$tech findLayer $layer]
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            }
+            incr replaced
+        }
+        puts "eco_route: fresh guides for $replaced changed nets"
+    }
+
     source [file join [file dirname [info script]] route_layers.tcl]
     set route [list detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1]
     if {[catch {tee -variable route_log $route} message]} {
@@ -105,6 +173,20 @@ if {$phase eq "route"} {
         close $file
         exit 3
     }
+
+    # Antennas
+    # Rerouted nets break the antenna rules as routes of the flow do, so the
+    # flow's repair after detailed routing is repeated here, before fill.
+    set rounds 0
+    while {$rounds < 5 && [check_antennas]} {
+        incr rounds
+        if {![repair_antennas -ratio_margin 10]} {
+            break
+        }
+        {*}$route
+    }
+    puts "eco_route: antenna rounds $rounds"
+    check_antennas -report_file [file join $reports antennas.rpt]
 
     # Fillers are named by their row and site, so that every gap that the
     # repair left alone gets back the fillers it had.
@@ -375,9 +457,11 @@ dict for {name place} $places_before {
 set pins_after [net_pins $block]
 set rerouted 0
 set new_nets 0
+set changed_nets {}
 dict for {name pins} $pins_after {
     if {![dict exists $pins_before $name]} {
         incr new_nets
+        lappend changed_nets $name
         continue
     }
     if {[dict get $pins_before $name] eq $pins} continue
@@ -386,7 +470,11 @@ dict for {name pins} $pins_after {
         odb::dbWire_destroy $wire
     }
     incr rerouted
+    lappend changed_nets $name
 }
+set file [open [file rootname $::env(ECO_OUTPUT)].nets w]
+puts $file [join $changed_nets "\n"]
+close $file
 
 set counts [open [file join $reports changes.rpt] w]
 puts $counts [format "%-28s %8d" "cells added" $added]
