@@ -407,6 +407,10 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places_before $name]} continue
     if {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} continue
+    # Tie cells carry placement padding, which the legalizer keeps only
+    # around cells that it may move: locked, they let new buffers abut
+    # them (DPL-0011 on run base-2).
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
     set box [$inst getBBox]
     set overlaps 0
     foreach fixed $widened {
