@@ -250,3 +250,139 @@ the worst setup path at ss and hold path at ff on ``5_1_grt.odb`` are in
 ``runs/closure_paths.txt``. There is no routed layout of this configuration
 yet, so there is no extracted timing, no ``signoff run`` of it, and no
 routed picture.
+
+6 Route to GDS and the post-route ECO, run ``base-2``
+=====================================================
+
+The route stage now writes the detailed route as ``5_2_route_drt.odb``
+before the router's antenna repair (``post_detail_route.tcl``, which takes
+the place of the flow's own loop), so that a stopped reroute no longer
+loses it. ``make final`` on eight threads at commit ``cdf834d`` reused the
+stages up to the tree of run ``base``, whose inputs kept their content.
+
++-------------------------------------+------------------------------------------------+
+| Stage                               | Result                                         |
++=====================================+================================================+
+| Global routes and antenna repair    | as in run ``base``: no overflow, 6,130 diodes, |
+|                                     | 9 nets left                                    |
++-------------------------------------+------------------------------------------------+
+| Detailed routing                    | the same markers round by round as run         |
+|                                     | ``base`` (71,314 after the first round), none  |
+|                                     | after round 29: the route repeats exactly at   |
+|                                     | eight threads                                  |
++-------------------------------------+------------------------------------------------+
+| Antenna repair after detailed       | round 1: 143 nets, 592 diodes, reroute from    |
+| routing, margin 10                  | 14,668 markers to none in 21 rounds (54 min);  |
+|                                     | round 2: 35 nets, 269 diodes; round 3: 15      |
+|                                     | nets, 137 diodes; round 4: 8 nets, 63 diodes;  |
+|                                     | round 5: 7 nets, 63 diodes; every reroute      |
+|                                     | ended with no marker; 3 nets left, in 2 h 25   |
+|                                     | min for the five rounds                        |
++-------------------------------------+------------------------------------------------+
+| Fill, final report, GDS             | done (``6_final.odb``, ``6_final.gds``)        |
++-------------------------------------+------------------------------------------------+
+
+Each round of antenna repair moves cells to make room for its diodes, and
+the router then reroutes those cells' nets and finds new violations on a
+few of them; the five rounds took longer than the detailed route itself,
+and the route stage took four and a half hours. Most nets over the rules
+run into SRAM inputs on met3 and met4, where the global route's repair
+(ratio margin 30) had judged them clean.
+
+``signoff run --only slack,electrical,clocks,antenna,routing,drc`` on the
+routed base (run ``base-2``, four threads) gave the figures of the early
+look below within a few picoseconds: setup -1.050 ns at ss in func (45
+endpoints), hold met, 2,100 slew and 37 capacitance misses at ss, the
+same port register 0.572 ns from the mean, no routing marker and 3
+antenna nets. The kit's DRC deck found no marker (SRAMs as black boxes,
+density not checked); LVS, IR drop and the other checks were not run on
+it.
+
+6.1 Early look: the detailed route before antenna repair
+--------------------------------------------------------
+
+To learn what the layout would show before the antenna rounds ended, the
+flow's fill, final report and GDS steps were run on ``5_2_route_drt.odb``
+in a variant of its own (``drt``, three threads), and ``signoff run`` was
+run on it with ``--only slack,electrical,clocks,antenna,routing``:
+
++------------------+------------------------------------------------------------+
+| Check            | Result (run ``drt``)                                       |
++==================+============================================================+
+| routing          | no marker                                                  |
++------------------+------------------------------------------------------------+
+| antenna          | 143 nets over the rules (the router's repair comes after)  |
++------------------+------------------------------------------------------------+
+| slack            | setup -1.085 ns at ss in func (46 endpoints), from         |
+|                  | ``u_target_updater/walking`` through the target select     |
+|                  | buffers to ``u_ring_cdc/read_data``; hold met at every     |
+|                  | corner (+0.051 ns at ff)                                   |
++------------------+------------------------------------------------------------+
+| electrical       | slew over 1 ns on 1,927 pins at ss and 6 at tt; 37 pins    |
+|                  | over their capacitance limit at ss, mostly SRAM outputs    |
+|                  | (27.56 fF)                                                 |
++------------------+------------------------------------------------------------+
+| clocks           | one port register of 115 over 0.5 ns from the mean at ss:  |
+|                  | ``u_target_state/target[6].freq_value[0]`` at 3.47 ns      |
+|                  | against 2.89 ns, behind the coarse and per-target gates;   |
+|                  | it heads scan chain 4, so ``scan_in[4]`` makes it a port   |
+|                  | register; clock-pin slew met                               |
++------------------+------------------------------------------------------------+
+
+Cause of the slew misses: the flow repairs slew and capacitance on
+estimated parasitics with no margin, while sign-off extracts the slow
+corner with the kit's worst-case rules. Most misses are small (median
+1.11 ns of the 1,847 standard-cell pins over) on long nets, which are also
+the nets that carry antenna diodes (1,158 of the pins are diode pins). The
+cure in the flow is a slew and capacitance margin on every repair; in this
+session it was tried in the post-route ECO stage only.
+
+6.2 Post-route ECO on the early look
+------------------------------------
+
+``eco_route.tcl`` (the ECO stage of ``make eco``) was run by hand on the
+``drt`` variant, three threads:
+
+* The repair phase first stopped in legalization (DPL-0033): repair had
+  widened ``u_output_mixer/sample_i[16]``, a fixed output register, over a
+  locked neighbour. Cells that a widened fixed cell overlaps are now left
+  free to move.
+* With a 20% slew and capacitance margin the repair added 164 buffers,
+  resized 753 cells and moved 443, and met setup on estimates
+  (+0.054 ns); 2,417 nets lost their wires. The global route of the
+  changed nets, counting the kept wires as usage, left 134 congested
+  routing cells, and detailed routing went from 22,826 markers to none in
+  12 rounds (42.5 min).
+* ``signoff run --only slack,electrical,clocks,antenna,routing`` on the
+  result (``drt_eco``): setup -7.44 ns at ss (114 endpoints), 838 slew
+  and 35 capacitance misses at ss, 194 antenna nets. The changed nets had
+  followed guides that detour round the kept wires: on the worst path
+  ``u_target_state/_4691_`` (nand3_4, one load) drives 627 fF.
+
+The ECO therefore now gives the changed nets guides from a global route of
+the whole design with every wire taken off (a guides phase of its own,
+with the flow's layer reserves and no overflow allowed), and the detailed
+router makes room for them among the kept wires. The route phase also
+repeats the router's antenna repair, since rerouted nets break the rules
+as the flow's routes do.
+
+On the early copy, detailed routing with the fresh guides started from
+30,351 markers and stood at 11,237 after its third round (three threads,
+beside other runs) when this record was written, more slowly than with
+the old guides; whether it converges is still open.
+
+``make eco`` on run ``base-2`` (four threads, commit ``ea6bf44``) first
+stopped in legalization with DPL-0011: new buffers at the SRAM outputs
+abutted locked tie cells, whose placement padding the legalizer keeps
+only around cells that it may move, so tie cells are now left free. Its
+repair then added 176 buffers, resized 751 cells and moved 461, removed
+4, left 2,431 nets to reroute and met setup on estimates (+0.052 ns, hold
++0.051 ns); it was still routing when this record was written, so there
+is no extracted figure of ``base_eco`` and no full ``signoff run`` yet.
+
+Open causes for the next round: the flow's repairs need a slew and
+capacitance margin, so that the ECO has little to do; the scan chain that
+starts at ``target[6].freq_value[0]`` is to start on a register of a
+unit-gate branch; and antenna repair after detailed routing costs a
+reroute a round, so nets into SRAM inputs need their diodes before
+detailed routing.

@@ -72,3 +72,6 @@ f5,closure RTL scan chains,up1 floorplan with target groups and the tree from th
 base-grt-1,closure RTL 442283 um2 scan chains,committed flow with the tree from the floorplan and target groups (5 um halo),global route after the tree (stopped: overflow),,,,133,,,closure.rst
 base-grt-2,closure RTL 442283 um2 scan chains,base-grt-1 without the global route's timing reserve,global route after the tree (stopped: overflow),,,,125,,,closure.rst
 base,closure RTL 442283 um2 scan chains,committed flow at 3725a20 (7 um halo on the north and south faces),detailed routing clean after 29 rounds; reroute after antenna repair not finished,0.514,0.00,0.057,0,0,,closure.rst
+drt,closure RTL 442283 um2 scan chains,base-2 detailed route before the router's antenna repair through fill and final report (early look),signoff --only slack electrical clocks antenna routing,-1.085,,0.051,0,0,,closure.rst
+drt-eco,closure RTL 442283 um2 scan chains,post-route ECO on drt with guides around the kept wires (by hand),signoff --only slack electrical clocks antenna routing,-7.436,,,,0,,closure.rst
+base-2,closure RTL 442283 um2 scan chains,committed flow at cdf834d (route stage writes the detailed route before antenna repair),GDS; signoff --only slack electrical clocks antenna routing drc,-1.050,,0.049,0,0,,closure.rst

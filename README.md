@@ -7,11 +7,14 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Global-route congestion of run base](doc/images/congestion.png)
+![Routed layout of run base-2](doc/images/routed.png)
 
-The picture is the closure configuration (run `base`) after its second
-global route, with the router's usage over the placed cells, drawn by
-`make congestion-image`; it has no finished routed layout yet. The datasheet is in `doc/`: the specification
+The picture is the routed layout of the closure configuration (run
+`base-2`, before the post-route ECO stage), drawn by
+`flow/scripts/layout_image.tcl`: seven SRAMs round the logic band, the
+target table upright in the west column. The global route's congestion of
+run `base` is in `doc/images/congestion.png` (`make congestion-image`).
+The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
 notes and the design review table. Runs that decided something are
@@ -19,22 +22,28 @@ recorded in `runs/`.
 
 ## Status
 
-The block is **not signed off**, and its closure configuration has no
-finished routed layout yet. The closure revision changed the RTL (lane 1 reads its
-far SRAM port through registers at the pins, and a coarse gate stands
-ahead of the 64 per-target gates), froze the outline, stood the target
-table upright, built the core clock's tree from the floorplan with the
-clock pin on the south edge, and made global routing end with no overflow
-and antenna repair part of the flow. The committed flow (run `base`)
-passes placement, the tree and both global routes with no overflow, and
-detailed routing ended with no marker after 29 rounds (2 h 03 min on
-eight threads). The antenna repair that follows it inserted 476 diodes on
-143 nets, and the router's pass over them did not finish in the session
-that built it (*Run record: closure of the routed base*, section 5).
-There is therefore no `signoff run` of this configuration: every layout check stands in `signoff/pending` with the
-best figure known and the figure of the previous routed layout (run
-`base-r53`, `runs/signoff.csv`), which was built from the RTL and
-floorplan before the closure revision.
+The block is **not signed off**. The closure revision changed the RTL
+(lane 1 reads its far SRAM port through registers at the pins, and a
+coarse gate stands ahead of the 64 per-target gates), froze the outline,
+stood the target table upright, built the core clock's tree from the
+floorplan with the clock pin on the south edge, and made global routing end
+with no overflow and antenna repair part of the flow.
+
+The committed flow now builds the closure configuration to GDS (run
+`base-2`, `make final` on eight threads at commit cdf834d): both global
+routes without overflow, detailed routing with no marker after 29 rounds,
+then five rounds of the router's antenna repair, each rerouted to no
+marker, which leave 3 antenna nets. `signoff run --only
+slack,electrical,clocks,antenna,routing,drc` on it shows no routing
+marker, hold met at every corner, setup -1.050 ns at ss in func on 45
+endpoints, 2,100 slew and 37 capacitance misses at ss, and one port
+register 0.572 ns from the mean (*Run record: closure of the routed base*,
+section 6). The slew and capacitance misses come from the flow repairing
+on estimated parasitics without margin. The post-route ECO stage
+(`make eco`), which repairs on extracted parasitics, was reworked on an
+early copy of this layout and has not yet finished on the routed base, so
+there is no full `signoff run` of this configuration yet; every open
+check stands in `signoff/pending` with its figure and cause.
 
 Flow figures name their run in `runs/runs.csv`. Bench, coverage and mutant
 figures come from `signoff run signoff/echo_synth.toml --only
@@ -43,10 +52,10 @@ parasitics estimated from placement, not extracted ones.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.514 ns at global routing (estimate); after routing not measured | `base` |
-| Hold at ff_n40C_1v95 | 0 ns | WNS +0.057 ns at global routing (estimate); after routing not measured | `base` |
+| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS -1.050 ns extracted, 45 endpoints (+0.514 ns at global routing, estimate) | `base-2` |
+| Hold at ff_n40C_1v95 | 0 ns | WNS +0.049 ns extracted | `base-2` |
 | Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 1.99 to 3.22 ns (estimate at placement); routed not measured | `f5` |
-| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.33 ns / 123 ps (estimate at placement) | `f5` |
+| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.572 ns on one register of 115 (the head of scan chain 4) / met, extracted | `base-2` |
 | Idle power ratio, ss, standard cells | at most 15% | 14.9% (estimate at placement) | `f5` |
 | Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
@@ -58,8 +67,9 @@ parasitics estimated from placement, not extracted ones.
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
 | Region density | below 65% | 72.1% densest 100 um region at placement, 18 over with growth to come | `base`, floorplan check |
 | Global route | no overflow | none after the tree, none after repair | `base` |
-| Detailed route | no violation | none after 29 rounds, before the antenna repair after routing | `base` |
-| DRC, LVS, antennas, IR drop | clean; 2% per rail | not run on this configuration (run `base-r53`: 121 DRC markers at the turned table, 651 antenna nets, LVS clean, IR 0.41%); 143 antenna nets after detailed routing, in repair | `base`, `base-r53` |
+| Detailed route | no violation | none after 29 rounds, and none after each of five antenna reroutes | `base-2` |
+| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC clean (SRAMs as black boxes); 3 antenna nets; LVS and IR drop not run on this configuration (run `base-r53`: LVS clean, IR 0.41%) | `base-2` |
+| Slew and capacitance | no miss | 2,100 slew and 37 capacitance misses at ss, extracted | `base-2` |
 
 ## Cells by unit
 
@@ -130,13 +140,20 @@ restarting from the first stage whose inputs changed in content; `build/`
 holds every result and is not committed. `make check-faults` shows each
 flow check failing on a planted fault. `python3 tests/gen_cases.py`
 regenerates the bench's cases in `tests/cases/` from the reference model,
-and `make layout-image` draws the routed picture from the final database
-once there is one.
+and `make layout-image` draws the routed picture from the ECO stage's
+database.
 
 `make eco` runs the repair after routing on extracted parasitics and
 reroutes only the changed nets, in sessions that never extract and route
-together (*Run record: post-route ECO stage*); its phases were run by hand
-on the routed layout of run `base-r53`, not yet through make.
+together (*Run record: post-route ECO stage*): it extracts and times,
+repairs with a 20% slew and capacitance margin, gives the changed nets
+guides from a global route of the whole design, routes them in detail with
+the router's antenna repair, and runs the flow's final report and GDS on
+the new variant `base_eco`, which `make signoff`, the own checks and `make
+layout-image` read. Its phases were run by hand on the routed layout of run
+`base-r53` and on an early copy of run `base-2` (*Run record: closure of
+the routed base*, section 6); the make target has not yet finished on the
+routed base.
 
 The pin order of each stepping is a source file in `flow/pins/`.
 `make handoff` writes the hand-off views of each stepping from its routed
@@ -155,8 +172,8 @@ its misses the same way.
 
 | Target | Script | What it measures | Result |
 |---|---|---|---|
-| `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | not run on `base`; pass on `base-r53` |
-| `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | not run on `base`; pass on `base-r53` |
-| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | not run routed on `base` (listed miss); 1.99 to 3.22 ns estimated at placement (`f5`) |
-| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | not run routed on `base`; 72.1% densest region placed |
-| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | not run routed on `base` (listed miss); 14.9% estimated (`f5`) |
+| `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | not run on `base-2`; pass on `base-r53` |
+| `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | not run on `base-2`; pass on `base-r53` |
+| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | not run on `base-2` (listed miss); 1.99 to 3.22 ns estimated at placement (`f5`) |
+| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | not run on `base-2`; 72.1% densest region placed |
+| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | not run on `base-2` (listed miss); 14.9% estimated (`f5`) |
