@@ -347,6 +347,9 @@ session it was tried in the post-route ECO stage only.
   widened ``u_output_mixer/sample_i[16]``, a fixed output register, over a
   locked neighbour. Cells that a widened fixed cell overlaps are now left
   free to move.
+* The global route of the changed nets keeps no met1 and met2 reserve:
+  the kept wires already hold the pin access that the flow's reserve
+  stands for, and counted twice it left dense regions full.
 * With a 20% slew and capacitance margin the repair added 164 buffers,
   resized 753 cells and moved 443, and met setup on estimates
   (+0.054 ns); 2,417 nets lost their wires. The global route of the

@@ -342,6 +342,12 @@ proc cell_places {block} {
 
 set pins_before   [net_pins $block]
 set places_before [cell_places $block]
+set wired_before  {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set wired_before [$net getName] 1
+    }
+}
 
 if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
     source $::env(ECO_EDIT_TCL)
@@ -458,9 +464,12 @@ dict for {name place} $places_before {
     }
 }
 
+# A net whose wire the edit took off keeps its pins but is routed again,
+# so it takes a fresh guide like a changed net.
 set pins_after [net_pins $block]
 set rerouted 0
 set new_nets 0
+set unwired 0
 set changed_nets {}
 dict for {name pins} $pins_after {
     if {![dict exists $pins_before $name]} {
@@ -468,7 +477,13 @@ dict for {name pins} $pins_after {
         lappend changed_nets $name
         continue
     }
-    if {[dict get $pins_before $name] eq $pins} continue
+    if {[dict get $pins_before $name] eq $pins} {
+        if {[dict exists $wired_before $name] && [[$block findNet $name] getWire] eq "NULL"} {
+            incr unwired
+            lappend changed_nets $name
+        }
+        continue
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -487,6 +502,7 @@ puts $counts [format "%-28s %8d" "cells moved" $moved]
 puts $counts [format "%-28s %8d" "cells removed" $removed]
 puts $counts [format "%-28s %8d" "nets rerouted" $rerouted]
 puts $counts [format "%-28s %8d" "nets new" $new_nets]
+puts $counts [format "%-28s %8d" "nets unrouted by the edit" $unwired]
 close $counts
 puts [exec cat [file join $reports changes.rpt]]
 
@@ -504,7 +520,7 @@ puts [exec cat [file join $reports changes.rpt]]
 # pre_global_route.tcl keeps back part of met1 and met2, so that reserve is
 # dropped here. Counted on top of the wires, it left dense regions nearly
 # full, and changed nets there took guides a millimetre or more longer than
-# their routes had been (Run record: post-route ECO stage, section 7).
+# their routes had been (Run record: closure of the routed base, section 6).
 set_global_routing_layer_adjustment met1 0.0
 set_global_routing_layer_adjustment met2 0.0
 set_thread_count 1
