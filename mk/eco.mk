@@ -1,21 +1,24 @@
 # =============================================================================
-# eco.mk : repair after routing on extracted parasitics
+# eco.mk : repair after routing and the stepping B ECO
 # =============================================================================
 
-.PHONY: eco
+.PHONY: eco stepping-b stepping-b-check
 
-# The detailed router's result depends on its thread count, so the ECO runs
-# on a count of its own, whatever THREADS is.
+# The detailed router's result depends on its thread count, so both ECOs run
+# on a count of their own, whatever THREADS is.
 ECO_THREADS = 4
 ECO_ROUTE   = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_VIEWS=$(FLOW_BUILD)/views \
               ECO_THREADS=$(ECO_THREADS) openroad -no_splash -exit flow/scripts/eco_route.tcl
 
 ECO_INPUTS        = flow/scripts/eco_route.tcl flow/scripts/route_layers.tcl flow/scripts/pre_global_route.tcl \
                     flow/scripts/tie_padding.tcl flow/sdc/echo_synth.sdc
+STEPPING_B_INPUTS = $(ECO_INPUTS) eco/sample_bus.tcl flow/sdc/echo_synth_b.sdc flow/pins/echo_synth_b.pins \
+                    flow/scripts/pins.tcl
 
 ECO_HASH        := $(call stage_hash,eco,,$(FINAL_HASH),$(ECO_INPUTS))
+STEPPING_B_HASH := $(call stage_hash,stepping_b,,$(ECO_HASH),$(STEPPING_B_INPUTS))
 
-ifneq ($(filter failed,$(ECO_HASH)),)
+ifneq ($(filter failed,$(ECO_HASH) $(STEPPING_B_HASH)),)
 $(error an ECO input is missing; see the message above)
 endif
 
@@ -24,8 +27,9 @@ endif
 # -----------------------------------------------------------------------------
 
 # eco_stage: flow variant written, SDC, edit script and settings of the
-# repair session, each possibly empty. The routed database of VARIANT is
-# extracted and timed in one session, repaired and routed globally in a
+# repair session, each possibly empty, and the routed database to start
+# from, VARIANT's unless given. The routed database is extracted and timed
+# in one session, repaired and routed globally in a
 # second, given fresh guides for its changed nets from a global route of the
 # whole design in a third, and routed in detail in a fourth, which is run
 # again with more nets to reroute while it ends with status 3 (DRT-1231). The
@@ -38,10 +42,10 @@ define eco_stage
 	rm -rf $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1) $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)
 	mkdir -p $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1) $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1) \
 	    $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)
-	ECO_PHASE=timing ECO_INPUT=$(RESULTS)/6_final.odb ECO_SDC=$(2) \
+	ECO_PHASE=timing ECO_INPUT=$(or $(5),$(RESULTS)/6_final.odb) ECO_SDC=$(2) \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before \
 	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_before.log 2>&1
-	$(4) ECO_PHASE=repair ECO_INPUT=$(RESULTS)/6_final.odb ECO_SDC=$(2) ECO_EDIT_TCL=$(3) \
+	$(4) ECO_PHASE=repair ECO_INPUT=$(or $(5),$(RESULTS)/6_final.odb) ECO_SDC=$(2) ECO_EDIT_TCL=$(3) \
 	    ECO_OUTPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
 	    ECO_SPEF_slow=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.slow.spef \
 	    ECO_SPEF_fast=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.fast.spef \
@@ -82,3 +86,26 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
 	rm -f $(STAMPS)/eco.*
 	$(call eco_stage,$(VARIANT)_eco,flow/sdc/echo_synth.sdc,,)
 	touch $@
+
+# -----------------------------------------------------------------------------
+# Stepping B
+# -----------------------------------------------------------------------------
+
+# The sample bus moved to the north edge on the signed database of VARIANT
+# (the post-route ECO stage's variant), written as the flow variant b, with
+# the pins of flow/pins/echo_synth_b.pins
+STEPPING_B_START = $(SIGNED_RESULTS)/6_final.odb
+STEPPING_B_FINAL = $(FLOW_BUILD)/results/sky130hd/echo_synth/b/6_final.odb
+
+stepping-b: $(STAMPS)/stepping_b.$(STEPPING_B_HASH)
+
+$(STAMPS)/stepping_b.$(STEPPING_B_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	rm -f $(STAMPS)/stepping_b.*
+	$(call eco_stage,b,flow/sdc/echo_synth_b.sdc,$(PROJECT_DIR)/eco/sample_bus.tcl,,$(STEPPING_B_START))
+	$(OPENROAD_PYTHON) eco/check_places.py $(STEPPING_B_START) $(STEPPING_B_FINAL)
+	touch $@
+
+# Flops, clock cells, macros and the other pins in their signed places, and
+# the sample bus through the north corridor
+stepping-b-check: stepping-b
+	$(OPENROAD_PYTHON) eco/check_places.py $(STEPPING_B_START) $(STEPPING_B_FINAL)

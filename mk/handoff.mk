@@ -13,7 +13,7 @@ HANDOFF_MODES    = func shift
 # mode. These targets run no flow stage, so make final (and the stepping B
 # ECO) must come first.
 HANDOFF_DATABASE_base             ?= $(FLOW_BUILD)/results/sky130hd/echo_synth/base/6_final.odb
-HANDOFF_DATABASE_stepping_b       ?= $(FLOW_BUILD)/results/sky130hd/echo_synth/stepping_b/6_final.odb
+HANDOFF_DATABASE_stepping_b       ?= $(FLOW_BUILD)/results/sky130hd/echo_synth/b/6_final.odb
 HANDOFF_SDC_base_func             ?= flow/sdc/echo_synth_func.sdc
 HANDOFF_SDC_base_shift            ?= flow/sdc/echo_synth_shift.sdc
 HANDOFF_SDC_stepping_b_func       ?= flow/sdc/echo_synth_b_func.sdc

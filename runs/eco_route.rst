@@ -237,3 +237,192 @@ end, the flow's final report and GDS 3 minutes.
 The stage repeats: two repair phases gave the same cells, connections,
 wires and guides, and the router gave the same markers round by round in
 two runs on the same input.
+
+7 Stepping B
+============
+
+7.1 Trials on ``base-r53``
+--------------------------
+
+The stepping B edit (``eco/sample_bus.tcl``) ran first as the repair
+phase's edit on the routed ``base-r53``, with the stepping B constraints.
+Sent up the gap over its register, most of the bus was taken round the
+template by the global route (run ``b3``, 32 of 49 gap legs). Sent up the
+west gap instead (``b4`` to ``b6``), 45 to 49 of 196 legs left the band,
+the gaps and the corridor, and in ``b6`` a detour of 0.74 pF on
+``sample_i[9]`` missed the sample budget by 2.477 ns. The gap over the
+register then carried 205 to 237 nets in its 352 vertical tracks, nearly
+all of lane 1.
+
+7.2 Cause
+---------
+
+The repair phase's global route takes every routed net as it stands and
+counts its wires as used capacity, and only routes the nets without wires.
+The gap between ``u_sincos_a`` and ``u_template_a`` is full of routed wires
+(4,095 cells stand in it on the closure base, and 208 of lane 1's nets cross
+it), so the route found two or three free tracks in each routing cell there
+and sent the bus over the macros. The global route of the placed database
+shows nothing of this: with the same edit on the closure base's
+``5_1_grt.odb``, which holds no wires, no leg left the gap. The trials below
+are the edit followed by the repair phase's global route alone, on the
+routed ``base-r53`` (one thread, 30 congestion iterations).
+
++----------------------------------------------+------------+------------+-----------------+
+| Trial                                        | Congested  | Bus legs   | Other nets with |
+|                                              | cells      | outside    | guides over     |
+|                                              |            |            | 150 um longer   |
++==============================================+============+============+=================+
+| edit as in ``b3``, wires kept                | 783        | 77 of 245  | not counted     |
++----------------------------------------------+------------+------------+-----------------+
+| every wire taken off                         | 1          | 0          | not counted     |
++----------------------------------------------+------------+------------+-----------------+
+| met1 and met2 reserve set to 0               | 507        | 73         | not counted     |
++----------------------------------------------+------------+------------+-----------------+
+| wires off nets with a vertical run of 20 um  | 440        | 4          | not counted     |
+| or more in the gap (527 nets)                |            |            |                 |
++----------------------------------------------+------------+------------+-----------------+
+| wires off nets with any vertical wire in     | 2          | 0          | 21 (up to       |
+| the gap (2,862 nets)                         |            |            | +1,175 um)      |
++----------------------------------------------+------------+------------+-----------------+
+| as above, with no lift buffers               | no report  | 13 of 147  | not counted     |
++----------------------------------------------+------------+------------+-----------------+
+| as above with lifts, met2 reserve set to 0   | none       | 0          | 2 (up to        |
+|                                              |            |            | +210 um)        |
++----------------------------------------------+------------+------------+-----------------+
+
+"Congested cells" is the length of the route's congestion report, and a
+leg counts as outside when the centre of one of its guides lies outside
+the band, the gap and the corridor. The gap's nets are therefore taken off
+and planned again with the bus, and the bus legs are kept short. The
+detours of the other nets came from the reserve of met1 and met2 for pin
+access that ``pre_global_route.tcl`` sets for the flow: counted on top of
+the routed wires, which already hold that access, it left the gap at the
+route's capacity. A full rehearsal on ``base-r53`` with the rip-up but the
+reserve kept (capped at ten rounds, as in section 5) ended with 72 markers
+(the turned table's 63 among them) and passed ``eco/check_places.py``, but
+eight of lane 1's nets were routed 2.1 to 2.7 mm long round the template,
+and setup stood at -3.816 ns (func, ss).
+
+7.3 The edit and the stage
+--------------------------
+
+``eco/sample_bus.tcl`` now does the following, in the repair phase ahead of
+the repair:
+
+- lays out ``flow/pins/echo_synth_b.pins`` with ``pins.tcl`` and stops if
+  any port other than the sample bus lands elsewhere than before (that
+  file's core reset group differed from the base's by an empty slot, which
+  moved every pulse port, and was corrected);
+- removes the cells of the old path to the east pins, antenna diodes
+  included (356 on the closure base);
+- takes the wires off every signal net with a wire on a vertical layer
+  between the two macros (3,001 nets on the closure base), clock nets aside;
+- gives each bit a launch buffer by its register, two lift buffers in the
+  register's column a third of the gap's height apart, a head buffer over
+  the gap and an output buffer under its pin (245 ``buf_4``);
+- makes every sequential cell dont_use, so that no flop or clock gate is
+  resized.
+
+``eco/check_places.py`` now also requires the bus to climb the gap over its
+register, and it takes the macros by their obstructions: the router ran a
+gap leg in the 0.62 um strip that the SRAMs' obstructions leave inside
+their outlines. The stage's global route keeps no met1 and met2 reserve
+(section 7.2). A net whose wire the edit takes off is listed with the
+changed nets, so that it takes a fresh guide from the guides phase like
+them, and ``changes.rpt`` counts such nets apart.
+
+``make stepping-b`` starts from the signed database of the base stepping,
+the post-route ECO stage's variant ``base_eco``, after ``make eco``. Started
+from the base's final database, the repair also mends what ``make eco``
+mends, and stepping B then changes more cells than its own edit needs.
+
+7.4 Result on the closure base's detailed route
+-----------------------------------------------
+
+The stage ran by hand (the phases of ``make stepping-b`` before the guides
+phase existed, four threads) on a copy of the closure base's detailed route
+before its antenna repair (``5_2_route_drt.odb``, no marker), as run
+``b2``. Detailed routing took one session with no DRT-1231 stop and ended
+with no marker after 17 rounds (26,800, 9,607, 7,988, 3,581, 1,653, 1,089,
+707, 489, 446, 254, 99, 14, 9, 9, 3, 3, 0), 94 minutes.
+
++-------------------------------+--------------------------+------------------------+
+| Figure (func, ss unless set)  | Base (``5_2_route_drt``) | ``b2``                 |
++===============================+==========================+========================+
+| Pulse inputs, 5.4 ns          | +3.919 ns                | +3.887 ns              |
++-------------------------------+--------------------------+------------------------+
+| Sample outputs, 6.6 ns        | +1.468 ns (east pins)    | +0.567 ns (north pins) |
++-------------------------------+--------------------------+------------------------+
+| Setup WNS / TNS               | -1.085 / -13.608 ns,     | -7.083 / -129.264 ns,  |
+|                               | 46 endpoints             | 98 endpoints           |
++-------------------------------+--------------------------+------------------------+
+| Hold WNS, ss / ff             | +0.344 / +0.051 ns       | +0.267 / +0.030 ns     |
++-------------------------------+--------------------------+------------------------+
+| Shift mode, setup / hold ss   | not run                  | +14.297 / +0.267 ns    |
++-------------------------------+--------------------------+------------------------+
+| Router markers                | 0                        | 0                      |
++-------------------------------+--------------------------+------------------------+
+| Antenna nets (check_antennas) | 175 before its repair    | 207                    |
++-------------------------------+--------------------------+------------------------+
+
+The bus routes as planned: ``eco/check_places.py`` passes (6,690 flops,
+669 clock cells and macros and 108 other ports in their base places, every
+bus wire in the band, the gap over the register or the corridor). Both
+tightened budgets are met. ``signoff run signoff/echo_synth_b.toml --only
+lock,frozen,placement,sdc,goals`` passed lock, placement, frozen (7 of 7)
+and sdc (21 of 21), and gave ``changed_instances_pct`` 2.18 against 3
+(455 added, 667 resized, 394 moved, 91 removed, by its own count; the
+stage's own report counts 300, 214, 124 and 360). The goals of the bench
+were not measured in that run. ``--only faults`` caught the planted fault
+(constraints left at 4.2 and 4.8 ns) in ``sdc:input_delay/func``.
+
+Setup is not met. The stage's repair resized 65 cells and moved 41 in the
+target state, in the band over ``u_sincos_b`` whose routing the base had
+filled, and the repair session's global route had no room left there for
+the nets that these cells changed: 99 of them got guides more than 150 um
+longer than their pins' span, and after routing 214 nets were over 100 um
+longer than in the base (``u_target_updater/_0301_`` 610 to 4,013 um,
+target state nets of 260 to 880 um grown to 2.0 to 3.3 mm). The worst path
+runs through them, from ``u_target_updater/walking`` to
+``u_ring_cdc/read_data[9]``. The stage's guides phase, which gives changed
+nets guides from a global route with every wire off (*Run record: closure
+of the routed base*), answers this. Two other changes were tried on the
+repair session's global route alone and dropped: no congestion iterations
+left one such detour but put 580 guides over ``u_sincos_a``, and taking the
+wires off every net within one routing cell of a changed cell left 30
+detours of at most 319 um but took 25,063 nets off, most of the design.
+
+7.5 With the guides phase
+-------------------------
+
+Run ``c1`` is the stage with the guides phase, run by hand on a copy of the
+base's final database (with its antenna repair, before ``make eco``). The
+repair changed far more than in ``b2`` (469 added, 662 resized, 410 moved,
+363 removed, 2,259 nets rerouted, 420 new, 2,869 taken off by the edit),
+since that database still has the misses that ``make eco`` repairs. The
+guides phase ended with no overflow. Its guides keep 245 of the 246 bus
+legs in the band, the gap and the corridor, but still give 58 changed nets
+guides more than 150 um longer than their pins' span, up to 962 um. 21 of
+them are lane 1's (``g_lane[1].u_lane/net7704``: 253 um routed in the
+base, 238 um between its pins, guides spanning 962 um more). Planned from
+scratch, the gap seems to take the bus only by pushing some of lane 1's
+nets elsewhere: it carries 224 to 247 nets in 352 tracks on the closure
+base, where the plan left it free for the bus.
+
+Detailed routing of ``c1`` went from 33,827 markers to 15,077 in its first
+two rounds (42 minutes) and then stopped on DRT-1231 at
+``u_target_state/target[30].freq_value[12]`` (``RESET_B``, net
+``net9118``); the second session, with that net listed, was stopped before
+its first round ended, so ``c1`` has no routed result and no timing.
+
+8 Not checked
+=============
+
+``make stepping-b`` has not run, and no stepping B layout exists that was
+derived from ``base_eco``. ``b2`` ran on the detailed route before the base's
+antenna repair and before the guides phase; ``c1`` ran on the base's final
+database before ``make eco``. Equivalence, the bench on the netlists, DRC,
+LVS, IR drop and sign-off's own timing were not run on any ECO result; the
+slack above is from the stage's timing phase. The trials on ``base-r53``
+in section 6 ran before the changes to the stage's global route.

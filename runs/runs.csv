@@ -75,3 +75,5 @@ base,closure RTL 442283 um2 scan chains,committed flow at 3725a20 (7 um halo on 
 drt,closure RTL 442283 um2 scan chains,base-2 detailed route before the router's antenna repair through fill and final report (early look),signoff --only slack electrical clocks antenna routing,-1.085,,0.051,0,0,,closure.rst
 drt-eco,closure RTL 442283 um2 scan chains,post-route ECO on drt with guides around the kept wires (by hand),signoff --only slack electrical clocks antenna routing,-7.436,,,,0,,closure.rst
 base-2,closure RTL 442283 um2 scan chains,committed flow at cdf834d (route stage writes the detailed route before antenna repair),GDS; signoff --only slack electrical clocks antenna routing drc,-1.050,,0.049,0,0,,closure.rst
+b2,closure RTL 442283 um2 scan chains,stepping B ECO on the drt detailed route (bus up the north gap and along the corridor; by hand),stage timing phase (func ss),-7.083,-129.264,0.030,,0,,eco_route.rst
+c1,closure RTL 442283 um2 scan chains,stepping B ECO with the guides phase on base-2 6_final (by hand),detailed routing stopped on DRT-1231 at 15077 markers,,,,0,,eco_route.rst
