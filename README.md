@@ -155,6 +155,21 @@ layout-image` read. Its phases were run by hand on the routed layout of run
 the routed base*, section 6); the make target has not yet finished on the
 routed base.
 
+`make stepping-b` builds stepping B by its ECO on the signed base
+(`eco/sample_bus.tcl` moves the 49 sample-bus pins to the north edge's west
+half, lifts the bus up the north gap over its register and along the
+corridor, and the ECO stage repairs and reroutes), and `make
+stepping-b-check` runs `eco/check_places.py`, which holds flops, clock
+cells, macros, the other pins and the bus route to the base and fails on a
+moved flop. `signoff/echo_synth_b.toml` is its sign-off configuration, with
+its own limits file ahead of the locked one and a fault that the base
+budgets must fail. The make target has not run yet. By hand on an early
+copy of the routed base (run `b2`) the stepping B budgets were met
+(pulse +3.887 ns against 5.4 ns, sample +0.567 ns against 6.6 ns), the
+place check passed and 2.18% of instances changed, but setup fell to
+-7.083 ns from guide detours of the rerouted nets (*Run record: post-route
+ECO stage*, sections 7 and 8).
+
 The pin order of each stepping is a source file in `flow/pins/`.
 `make handoff` writes the hand-off views of each stepping from its routed
 database into `build/handoff/` (GDS, LEF abstract, Liberty at ss, tt and
