@@ -180,10 +180,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
-# Antennas are repaired in post_global_route.tcl with a ratio margin, and
-# what is left after detailed routing is repaired by post_detail_route.tcl,
-# which first writes the detailed route (5_2_route_drt.odb).
+# Antennas are repaired in post_global_route.tcl with a ratio margin. What
+# is left after detailed routing is repaired once, by the post-route ECO
+# stage after its own reroute (eco_route.tcl), which every signed layout
+# passes through: a round here costs a detailed route of its own (2.4 h for
+# five rounds on run base-2), and the ECO's reroute breaks the rules again
+# on the nets that it changes. post_detail_route.tcl still writes the
+# detailed route (5_2_route_drt.odb) and runs MAX_REPAIR_ANTENNAS_ITER_DRT
+# rounds, now none (Run record: closure of the routed base, section 11).
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/post_detail_route.tcl

@@ -6,7 +6,7 @@
 
 # The detailed router's result depends on its thread count, so both ECOs run
 # on a count of their own, whatever THREADS is.
-ECO_THREADS = 4
+ECO_THREADS = 8
 ECO_ROUTE   = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_VIEWS=$(FLOW_BUILD)/views \
               ECO_THREADS=$(ECO_THREADS) openroad -no_splash -exit flow/scripts/eco_route.tcl
 

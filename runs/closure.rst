@@ -618,3 +618,52 @@ Run ``base4``'s detailed route (eight threads, from 06:17) went 74,351,
 981, 651, 578, 467, 441, 335, 435, 180, 177 and 161 markers in its first 21
 rounds, close to ``base-2``'s (71,314 to 1,078 in ten rounds, none after
 29).
+
+11. Run base5: the committed flow from base4's tree
+---------------------------------------------------
+
+Run ``base5`` (``make final``, eight threads, at commit ``70cf043``, whose
+flow is that of ``eba1a1e``) takes ``base4``'s synthesis, floorplan,
+placement and tree, whose stage hashes are unchanged, and reruns the route
+stage with the repair of section 9.
+
+Global routing after repair. The electrical repair on the placement
+estimate inserted 14 buffers and resized 23 cells; the four timing rounds
+ended at -2.691, -3.297, -3.225 and -2.117 ns in the flow's constraints
+(``test_mode`` free), hold +0.047 ns, every global route without overflow.
+The antenna repair at global routing inserted 6,104 diodes in five
+iterations (3,558, 1,200, 622, 422 and 302) and 242 jumpers, and left 37
+nets.
+
+The global-route database timed with the ``func`` constraints (a trial
+script in the build folder, not committed, with ``layer_rc.tcl``):
+
++-------------------------------------------+---------------+---------------+
+| ``base5`` after global routing            | Placement     | Global-route  |
+|                                           | estimate      | estimate      |
++===========================================+===============+===============+
+| Violating setup endpoints, worst slack    | 0             | 32, -2.396 ns |
++-------------------------------------------+---------------+---------------+
+| Slew / capacitance misses at ss           | 55 / 4        | 2,231 / 29    |
++-------------------------------------------+---------------+---------------+
+
+Of the 2,231 slew misses on the route's estimate, 1,693 are the pins of
+antenna diodes at 1.01 ns, on nets that the repair left just under the
+limit on the placement estimate and that the diodes load. The worst path
+runs from ``u_target_updater/walking`` through the shared frequency port's
+select to ``u_ring_cdc/read_data[14]``, the path of base-2's 45 failing
+endpoints. Two of its nets are long on the route though short on the
+placement: ``u_target_state/_3320_`` (``nand2_8`` at 1174, 460 um) reaches
+five repeaters at 1272 to 1294, 71 to 79 um and carries 0.684 pF, and
+``u_target_state/place9298`` (``buf_12``, one load) 0.614 pF. The repair at
+global routing is timed in the flow's constraints, whose worst paths are the
+``test_mode`` ones, so these are left to the post-route ECO stage, which
+repairs on the extraction.
+
+Layer reserve for detailed routing. ``base4``'s first detailed-routing
+round had 74,351 markers, 37,229 of them shorts on met1, and took 56
+minutes over its first four rounds. A larger reserve on the lower layers
+would give the router room there: with 0.50, 0.30, 0.05 and 0 on met1 to
+met4 (in place of 0.30, 0.20, 0 and 0), the global route of base4's tree
+stopped with GRT-0116, still congested after 100 iterations (a trial in
+the build folder). The reserve stays as it is.
