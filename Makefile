@@ -162,7 +162,8 @@ layout-image: eco
 # Congestion of the second global route, and the worst paths at ss and ff
 # on its database with parasitics estimated from placement
 congestion-image: route
-	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(RESULTS)/5_1_grt.odb IMAGE_FILE=doc/images/congestion.png \
+	QT_QPA_PLATFORM=offscreen MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 \
+	    IMAGE_DATABASE=$(RESULTS)/5_1_grt.odb IMAGE_FILE=doc/images/congestion.png \
 	    openroad -no_splash -exit -threads $(THREADS) flow/scripts/congestion_image.tcl
 
 worst-paths: route

@@ -667,3 +667,69 @@ would give the router room there: with 0.50, 0.30, 0.05 and 0 on met1 to
 met4 (in place of 0.30, 0.20, 0 and 0), the global route of base4's tree
 stopped with GRT-0116, still congested after 100 iterations (a trial in
 the build folder). The reserve stays as it is.
+
+Detailed routing went 74,551, 54,385, 50,162, 19,460, 8,214, 4,777,
+3,258, 2,158, 1,695, 1,293, 457, 322, 259, 139 markers in its first 14
+rounds and reached none in round 44, about 3 h 20 min at eight threads
+(base4 stood at 441 after 15). The markers that stayed longest were met1
+shorts and spacing at x 1200 to 1300 um, y 400 to 500 um, in the target
+state's groups, the densest regions of the layout.
+
+No antenna round after detailed routing. On base-2 the route stage's five
+antenna rounds took 2 h 24 min, each a detailed route of its own, and the
+post-route ECO stage then reroutes its changed nets and runs its own
+rounds (section 10). From commit ``9c85722`` the route stage runs none
+(``MAX_REPAIR_ANTENNAS_ITER_DRT = 0``) and the ECO stage repairs what is
+left, once. With no round, the route stage's database is the detailed
+route that ``post_detail_route.tcl`` writes first, so base5's run was
+stopped at its first antenna round, its ``5_2_route_drt.odb`` taken as
+``5_2_route.odb``, and the stage's remaining steps (fill cells, final
+report, GDS) run by the flow's own targets under the new stage hash.
+
+Sign-off of base5 (``signoff run signoff/echo_synth.toml -D
+variant=base5 -j 8``, full, before the post-route ECO stage):
+
++------------------------------+-----------------------------------------------+
+| Check                        | base5                                         |
++==============================+===============================================+
+| slack                        | setup -2.527 ns at ss in func, 31 endpoints,  |
+|                              | the path of the global-route section above;   |
+|                              | hold +0.035 ns                                |
++------------------------------+-----------------------------------------------+
+| electrical                   | 916 slew misses at ss, 140 at tt, 84 at ff;   |
+|                              | 19 capacitance misses at ss (repeaters on     |
+|                              | target-state nets at 655 fF, SRAM outputs)    |
++------------------------------+-----------------------------------------------+
+| antenna                      | 159 nets (no round after detailed routing)    |
++------------------------------+-----------------------------------------------+
+| clocks                       | pass: port registers within 0.365 ns of their |
+|                              | mean at ss, clock-pin slew 136 ps at tt       |
++------------------------------+-----------------------------------------------+
+| routing, drc, lvs            | pass (SRAMs as black boxes)                   |
++------------------------------+-----------------------------------------------+
+| ir, power                    | pass: 0.106% drop on vccd1, 96.8 mW on the    |
+|                              | workload at ss                                |
++------------------------------+-----------------------------------------------+
+| equiv, rtl, gatesim, bench,  | pass                                          |
+| coverage, mutants, and the   |                                               |
+| structural checks            |                                               |
++------------------------------+-----------------------------------------------+
+
+The own checks, run by hand on sign-off's extraction of base5: the clock
+report gives 3.815 ns at ss at
+``u_target_state/target[22].freq_value[8]``, whose coarse gate stage takes
+0.741 ns (budget 0.45) and its per-target gate 0.696 ns (budget 0.33);
+the latest register behind one gate arrives at 3.344 ns. On the platform's
+placement estimate the same tree gave 3.386 ns. The utilization script on
+the routed layout gives 77.0% in the densest 100 um region and 28 regions
+over 65%.
+The idle-power script on sign-off's slow extraction of base5 gives 15.1%
+of full load (5.99 of 39.57 mW; idle clock network 3.25 mW, sequential
+1.97 mW, combinational 0.77 mW), against 15.03% on base-2.
+
+The worst func paths of base5 at ss (setup) and ff (hold), cut from
+sign-off's reports by ``flow/scripts/path_excerpt.py``, are in
+``runs/base5_paths.txt``; the script was seen failing on a report with no
+path. The layout picture ``doc/images/routed.png`` and the congestion
+picture ``doc/images/congestion.png`` are of base5; ``make
+congestion-image`` had stopped on an unset routing layer, now passed to it.

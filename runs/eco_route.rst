@@ -416,11 +416,41 @@ two rounds (42 minutes) and then stopped on DRT-1231 at
 ``net9118``); the second session, with that net listed, was stopped before
 its first round ended, so ``c1`` has no routed result and no timing.
 
+Run ``b3``: the make stage's sequence on base-2's final database
+-----------------------------------------------------------------
+
+Run ``b3`` ran the recipe of ``make stepping-b`` (the ECO stage with
+``eco/sample_bus.tcl`` and the stepping B constraints, then
+``eco/check_places.py``) through a driver in the build folder, not
+committed, at six threads (commit ``70cf043``), on base-2's final database,
+since no ``base_eco`` exists yet. It therefore repairs base-2's own misses
+too.
+
+* Timing phase, stepping B constraints on base-2 before the edit: setup
+  -1.050 ns at ss (the base's own misses); the pulse inputs +3.946 ns and
+  the sample outputs +1.455 ns at ss; hold +0.049 ns at ff.
+* Edit and repair: 358 cells removed from the north gap and 245 buffers
+  added along the bus; then 370 buffers in 473 nets for slew and
+  capacitance, 650 cells resized, 19 buffers and 80 resizes for setup,
+  5 hold buffers. In all 641 cells added, 717 resized, 450 moved and 363
+  removed; 5,891 nets took fresh guides. Setup after the repair, changed
+  nets estimated: -0.279 ns; hold +0.051 ns.
+* Detailed routing: the first session stopped on DRT-1231 at the same pin
+  as ``c1`` and base-2's ``make eco`` (``net9118``); the second went
+  34,825, 15,498, 13,651, 6,662, 3,502, 2,033 markers and stood at 5 after
+  45 rounds (about 3 h 20 min) when this was written.
+
+The stage had not reached its antenna rounds, final report or place check
+when this record was written, so ``b3`` has no stepping B figure yet. The
+same pin stopping the first route in all three runs on base-2 suggests
+listing its net before the first session, which the stage does not do.
+
 8 Not checked
 =============
 
-``make stepping-b`` has not run, and no stepping B layout exists that was
-derived from ``base_eco``. ``b2`` ran on the detailed route before the base's
+``make stepping-b`` has not run as a make target (``b3`` ran its recipe
+through a driver), and no stepping B layout exists that was derived from
+``base_eco``. ``b2`` ran on the detailed route before the base's
 antenna repair and before the guides phase; ``c1`` ran on the base's final
 database before ``make eco``. Equivalence, the bench on the netlists, DRC,
 LVS, IR drop and sign-off's own timing were not run on any ECO result; the

@@ -7,13 +7,14 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Routed layout of run base-2](doc/images/routed.png)
+![Routed layout of run base5](doc/images/routed.png)
 
 The picture is the routed layout of the closure configuration (run
-`base-2`, before the post-route ECO stage), drawn by
+`base5`, before the post-route ECO stage), drawn by
 `flow/scripts/layout_image.tcl`: seven SRAMs round the logic band, the
 target table upright in the west column. The global route's congestion of
-run `base` is in `doc/images/congestion.png` (`make congestion-image`).
+the same run is in `doc/images/congestion.png` (`make congestion-image
+VARIANT=base5`).
 The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
@@ -29,40 +30,40 @@ stood the target table upright, built the core clock's tree from the
 floorplan with the clock pin on the south edge, and made global routing end
 with no overflow and antenna repair part of the flow.
 
-The committed flow now builds the closure configuration to GDS (run
-`base-2`, `make final` on eight threads at commit cdf834d): both global
-routes without overflow, detailed routing with no marker after 29 rounds,
-then five rounds of the router's antenna repair, each rerouted to no
-marker, which leave 3 antenna nets. `signoff run --only
-slack,electrical,clocks,antenna,routing,drc` on it shows no routing
-marker, hold met at every corner, setup -1.050 ns at ss in func on 45
-endpoints, 2,100 slew and 37 capacitance misses at ss, and one port
-register 0.572 ns from the mean (*Run record: closure of the routed base*,
-section 6). The own clock report and idle-power script, run by hand on
-sign-off's extraction of base-2, give 3.649 ns of insertion (limit 3.5 ns)
-and an idle ratio of 15.03% (limit 15%).
+The latest routed base is run `base5`: the committed flow at eight threads
+on the placement and tree of run `base4` (commit ab873e5), whose stage
+hashes are unchanged, with the route stage of commit 9c85722 (detailed
+routing from 74,551 markers to none in 44 rounds, 3 h 20 min; no antenna
+round after it, since the post-route ECO stage does that once). The full
+`signoff run signoff/echo_synth.toml -D variant=base5` gives SIGNOFF FAIL
+on its first run, only because the pending row for clocks no longer had
+anything to hold and the record held figures of run `base-r53`; the rerun
+with `--record` is `runs/signoff.csv`. On base5, every check passes but
+three, which stand open in `signoff/pending`:
 
-Three causes were found in base-2 and fixed in the flow (sections 7 and 8
-of that record). The slow corner's extracted wire capacitance is 1.33 times
-the placement estimate, so the flow now scales the slow corner's layer
-capacitance by 1.3 and repairs slew and capacitance with a 20% margin and
-setup with 0.3 ns. The centre net that feeds the per-target clock gates in
-the south channel detoured 2 mm and gave 16 clock pins 1.16 to 1.18 ns of
-slew, so the tree now feeds those gates from the channel's mouth. Scan
-chain 4 started on a register behind two clock gates, which made it a late
-port register, so no chain now starts or ends on one. Run `base3` then
-stopped in the repair at global routing (GRT-0232 in its incremental
-reroute), which now runs in rounds, each routed again whole. Run `base4`
-(commit ab873e5) carries all of this: its global routes have no overflow,
-and its detailed route stood at 161 markers after 21 rounds when this was
-written. It showed one more cause, fixed in the flow after it: the
-electrical repair at global routing had laid 22 to 33 repeaters along
-1.9 to 3.2 mm detours of three SRAM read nets, so that repair now runs on
-the placement estimate before the route (section 9). The post-route ECO
-stage (`make eco`), which repairs on extracted parasitics, has not yet
-finished on the routed base, so there is no full `signoff run` of this
-configuration yet; every open
-check stands in `signoff/pending` with its figure and cause.
+* slack: setup -2.527 ns at ss in func on 31 endpoints, the ring's read of
+  the shared frequency port, on two target-state nets that global routing
+  sends round the south channel's mouth; hold +0.035 ns;
+* electrical: 916 slew misses at ss (140 at tt) and 19 capacitance misses;
+* antenna: 159 nets, left by design to the ECO stage's rounds.
+
+Routing, DRC, LVS, IR drop, power, the clocks check (port registers
+within 0.365 ns of their mean at ss, clock-pin slew 136 ps at tt), equivalence, gate-level
+simulation, bench, coverage and mutants pass on it. The own clock report
+gives 3.815 ns of insertion at ss (limit 3.5 ns), in the coarse and
+per-target gate stages, the idle-power script an idle ratio of 15.1%
+(limit 15%), and the utilization script 77.0% in the densest
+100 um region of the routed layout (28 regions over 65%). The post-route
+ECO stage (`make eco`), which repairs on the extraction, has not yet run
+on base5 (*Run record: closure of the routed base*, section 11).
+
+Earlier runs fixed three causes in the flow (sections 7 to 9 of that
+record): the slow corner's extracted wire capacitance is 1.33 times the
+placement estimate, so the flow scales it by 1.3 and repairs with margins;
+a centre net of the tree detoured 2 mm, so the per-target gates in the
+south channel are fed from its mouth; and the electrical repair at global
+routing laid repeater chains along route detours, so it now runs on the
+placement estimate.
 
 Flow figures name their run in `runs/runs.csv`. Bench, coverage and mutant
 figures come from `signoff run signoff/echo_synth.toml --only
@@ -71,11 +72,11 @@ parasitics estimated from placement, not extracted ones.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS -1.050 ns extracted, 45 endpoints (+0.514 ns at global routing, estimate) | `base-2` |
-| Hold at ff_n40C_1v95 | 0 ns | WNS +0.049 ns extracted | `base-2` |
-| Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.649 ns extracted (clock report by hand on sign-off's SPEF); 3.760 ns with the new tree (estimate at global routing) | `base-2`; `base3` placement |
-| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.572 ns on one register of 115 (the head of scan chain 4) / met, extracted | `base-2` |
-| Idle power ratio, ss, standard cells | at most 15% | 15.03% extracted (idle-power script by hand on sign-off's SPEF) | `base-2` |
+| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS -2.527 ns extracted, 31 endpoints, before the post-route ECO stage (no failing endpoint on the placement estimate at global routing) | `base5` |
+| Hold at ff_n40C_1v95 | 0 ns | WNS +0.035 ns extracted | `base5` |
+| Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.815 ns extracted (clock report by hand on sign-off's SPEF), 3.386 ns on the platform's placement estimate | `base5` |
+| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.365 ns at ss / 136 ps, extracted (`signoff` clocks check) | `base5` |
+| Idle power ratio, ss, standard cells | at most 15% | 15.1% extracted (idle-power script by hand on sign-off's SPEF: 5.99 of 39.57 mW) | `base5` |
 | Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
 | Largest walk, 32 targets | at most 96 cycles | 77 cycles | bench, all runs |
@@ -84,11 +85,11 @@ parasitics estimated from placement, not extracted ones.
 | Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (29 of 30 with the extra bench); survivors 4 and 22 proven equivalent (`make proofs`) | `make check` |
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
-| Region density | below 65% | 76.8% densest 100 um region at placement, 35 over with growth to come (72.1% and 18 on `base`) | `base3`, floorplan check |
-| Global route | no overflow | none after the tree, none after repair | `base` |
-| Detailed route | no violation | none after 29 rounds, and none after each of five antenna reroutes | `base-2` |
-| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC clean (SRAMs as black boxes); 3 antenna nets; LVS and IR drop not run on this configuration (run `base-r53`: LVS clean, IR 0.41%) | `base-2` |
-| Slew and capacitance | no miss | 2,100 slew and 37 capacitance misses at ss, extracted | `base-2` |
+| Region density | below 65% | 77.0% densest 100 um region on the routed layout, 28 over (utilization script); 76.8% at placement with 35 over with growth to come | `base5`; `base3`, floorplan check |
+| Global route | no overflow | none after the tree, none after repair | `base5` |
+| Detailed route | no violation | none after 44 rounds (`signoff` routing check passes) | `base5` |
+| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); 159 antenna nets, left to the ECO stage; IR drop 0.106% on vccd1 (static) | `base5` |
+| Slew and capacitance | no miss | 916 slew and 19 capacitance misses at ss, extracted, before the ECO stage | `base5` |
 
 ## Cells by unit
 
@@ -166,8 +167,9 @@ database.
 reroutes only the changed nets, in sessions that never extract and route
 together (*Run record: post-route ECO stage*): it extracts and times,
 repairs with a 20% slew and capacitance margin, gives the changed nets
-guides from a global route of the whole design, routes them in detail with
-the router's antenna repair, and runs the flow's final report and GDS on
+guides from a global route of the whole design, routes them in detail, repairs the antennas that detailed routing left
+(the only antenna rounds after detailed routing, since the route stage
+runs none), and runs the flow's final report and GDS on
 the new variant `base_eco`, which `make signoff`, the own checks and `make
 layout-image` read. Its phases were run by hand on the routed layout of run
 `base-r53` and on an early copy of run `base-2` (*Run record: closure of
@@ -175,8 +177,9 @@ the routed base*, section 6). As a make target on `base-2` (commit
 c56cb9d) it routed its 2,607 changed nets to no marker in two hours at
 four threads and finished two antenna rounds (86 and 12 nets) in 2 h
 20 min; the third (4 nets) was still routing when this was written, so
-there is no extracted figure of `base_eco` yet (section 10). The variant takes its
-base's synthesized netlist, which sign-off reads.
+there is no extracted figure of `base_eco` yet (section 10). The stage
+now runs at eight threads. It has not yet run on `base5`. The variant
+takes its base's synthesized netlist, which sign-off reads.
 
 `make stepping-b` builds stepping B by its ECO on the signed base
 (`eco/sample_bus.tcl` moves the 49 sample-bus pins to the north edge's west
@@ -186,7 +189,10 @@ stepping-b-check` runs `eco/check_places.py`, which holds flops, clock
 cells, macros, the other pins and the bus route to the base and fails on a
 moved flop. `signoff/echo_synth_b.toml` is its sign-off configuration, with
 its own limits file ahead of the locked one and a fault that the base
-budgets must fail. The make target has not run yet. By hand on an early
+budgets must fail. The make target has not run yet; its recipe, run by a
+driver on base-2's final database (run `b3`, six threads), repaired and
+routed the changed nets to 5 markers in 45 rounds, with no stepping B
+figure yet (*Run record: post-route ECO stage*, section 7). By hand on an early
 copy of the routed base (run `b2`) the stepping B budgets were met
 (pulse +3.887 ns against 5.4 ns, sample +0.567 ns against 6.6 ns), the
 place check passed and 2.18% of instances changed, but setup fell to
@@ -210,8 +216,8 @@ its misses the same way.
 
 | Target | Script | What it measures | Result |
 |---|---|---|---|
-| `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | not run on `base-2`; pass on `base-r53` |
+| `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | pass, run by hand on `base5` |
 | `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | not run on `base-2`; pass on `base-r53` |
-| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | fail at ss (listed miss), pass at tt and ff, run by hand on `base-2` with sign-off's SPEF: 3.649 ns |
-| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | not run on `base-2`; 72.1% densest region placed |
-| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | fail (listed miss), run by hand on `base-2` with sign-off's slow SPEF: 15.03% |
+| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | fail at ss (listed miss), pass at tt and ff, run by hand on `base5` with sign-off's SPEF: 3.815 ns |
+| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | run by hand on `base5` (it measures, and the floorplan check judges): 77.0% densest region of the routed layout, 28 regions over 65% |
+| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | fail (listed miss), run by hand on `base5` with sign-off's slow SPEF: 15.1% |
