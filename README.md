@@ -35,11 +35,12 @@ on the placement and tree of run `base4` (commit ab873e5), whose stage
 hashes are unchanged, with the route stage of commit 9c85722 (detailed
 routing from 74,551 markers to none in 44 rounds, 3 h 20 min; no antenna
 round after it, since the post-route ECO stage does that once). The full
-`signoff run signoff/echo_synth.toml -D variant=base5` gives SIGNOFF FAIL
-on its first run, only because the pending row for clocks no longer had
-anything to hold and the record held figures of run `base-r53`; the rerun
-with `--record` is `runs/signoff.csv`. On base5, every check passes but
-three, which stand open in `signoff/pending`:
+`signoff run signoff/echo_synth.toml -D variant=base5 --record` ends
+**SIGNOFF OPEN** (26 checks pass; its figures are `runs/signoff.csv`),
+after a first run that failed only because the pending row for clocks no
+longer had anything to hold and the record held figures of run
+`base-r53`. On base5 every check passes but three, which stand open in
+`signoff/pending`:
 
 * slack: setup -2.527 ns at ss in func on 31 endpoints, the ring's read of
   the shared frequency port, on two target-state nets that global routing
@@ -53,7 +54,8 @@ simulation, bench, coverage and mutants pass on it. The own clock report
 gives 3.815 ns of insertion at ss (limit 3.5 ns), in the coarse and
 per-target gate stages, the idle-power script an idle ratio of 15.1%
 (limit 15%), and the utilization script 77.0% in the densest
-100 um region of the routed layout (28 regions over 65%). The post-route
+100 um region of the routed layout (28 regions over 65%). The four-state and scan-flush
+checks pass on its netlist. The post-route
 ECO stage (`make eco`), which repairs on the extraction, has not yet run
 on base5 (*Run record: closure of the routed base*, section 11).
 
@@ -217,7 +219,7 @@ its misses the same way.
 | Target | Script | What it measures | Result |
 |---|---|---|---|
 | `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | pass, run by hand on `base5` |
-| `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | not run on `base-2`; pass on `base-r53` |
+| `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | pass, run by hand on `base5` |
 | `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | fail at ss (listed miss), pass at tt and ff, run by hand on `base5` with sign-off's SPEF: 3.815 ns |
 | `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | run by hand on `base5` (it measures, and the floorplan check judges): 77.0% densest region of the routed layout, 28 regions over 65% |
 | `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | fail (listed miss), run by hand on `base5` with sign-off's slow SPEF: 15.1% |
