@@ -16,9 +16,13 @@ Makefile builds every view from the repository and the installed tools.
 
 ``make handoff`` builds both steppings, and ``make handoff-base`` or ``make
 handoff-stepping_b`` builds one. Each stepping is built from its routed
-database (``6_final.odb`` of the flow variant ``base``, or ``stepping_b`` for
-the ECO), into a folder of its own under ``build/handoff`` that is emptied
-first. The target stops before building anything when the database, its GDS,
+database (``6_final.odb`` of the post-route ECO stage's variant
+``base_eco``, or of ``b``, the stepping B ECO), into a folder of its own
+under ``build/handoff`` that is emptied first. ``HANDOFF_DATABASE_base``
+names another database: the views of the routed run ``base5``, before its
+ECO stage, were built so (``make handoff-base
+HANDOFF_DATABASE_base=.../base5/6_final.odb``) in about four minutes, every
+job passing; no stepping B database exists yet. The target stops before building anything when the database, its GDS,
 the constraints of a mode or an extraction rule file is missing. Each folder
 holds the files below.
 
@@ -100,7 +104,8 @@ tree's sinks, which lay at x = 1122 um, y = 672 um on the routed run
 because it is not a clock and feeds only the reset synchronizers of the two
 domains, which stand in the west part of the band. The routed run
 ``base-r53`` predates this change and has ``core_clk`` on the west edge at
-y = 527.34 um, and views built from it show it there.
+y = 527.34 um, and views built from it show it there; run ``base5`` has it
+on the south edge.
 
 The tables below are generated from the pin-order files by ``make
 pin-tables``, which lays each file out on the base floorplan. Groups are
@@ -181,7 +186,10 @@ of the block and of the parent add. The block takes 0.5% of it, from its
 supply pins to its cells, which leaves 1.5% to the parent's grid up to those
 pins. On the routed run ``base-r53``, fed at its supply pins, the block dropped
 0.40% on ``vccd1`` and 0.41% on ``vssd1``, with 4 mW for each SRAM (an
-estimate).
+estimate). ``signoff``'s static analysis of the routed run ``base5``, fed
+over the 864 met5 pin shapes of each rail, gives 0.106% on ``vccd1`` and
+0.103% on ``vssd1``; the SRAMs' power there is what their Liberty and the
+configuration state, so it is an estimate too.
 
 4 Clocks and resets
 ===================
@@ -193,36 +201,38 @@ clocks must run during reset, and each reset must be held low for at least
 200 ns (specification, section 5.4). After a core reset the time base must be
 loaded through ``pulse_time_load`` before the block is armed.
 
-The insertion delays of the routed run ``base-r53`` are given below (the
-tree before the closure revision; the closure configuration is not routed
-yet, and its tree gave 1.99 to 3.22 ns at ss on placement estimates), from the
-clock port to the clock pins of the port registers, which are the first
-registers behind every data input and the last in front of every output.
-They are measured with extracted parasitics, without on-chip variation
-derate, in one session for each corner, and both modes give the same
-figures. The timing models include them in their arcs.
+The insertion delays of the routed run ``base5`` are given below (the
+closure configuration before its post-route ECO stage), from the clock port
+to the clock pins of the port registers, which are the first registers
+behind every data input and the last in front of every output. They are
+measured by the project's clock report on ``signoff``'s extraction of each
+corner, without on-chip variation derate, in one session for each corner;
+both modes give the same figures. The timing models include them in their
+arcs. ``signoff``'s clocks check, which averages over its own set of 115
+port registers, gives means of 3.118, 1.698 and 1.105 ns for ``core_clk``.
 
 +--------------+------------------+-----------+------------+-----------+
 | Clock        | Corner           | Min (ns)  | Mean (ns)  | Max (ns)  |
 +==============+==================+===========+============+===========+
-| ``core_clk`` | ``ss_100C_1v60`` | 3.835     | 5.053      | 5.598     |
+| ``core_clk`` | ``ss_100C_1v60`` | 2.753     | 2.900      | 3.317     |
 +--------------+------------------+-----------+------------+-----------+
-| ``core_clk`` | ``tt_025C_1v80`` | 2.224     | 2.907      | 3.216     |
+| ``core_clk`` | ``tt_025C_1v80`` | 1.522     | 1.596      | 1.807     |
 +--------------+------------------+-----------+------------+-----------+
-| ``core_clk`` | ``ff_n40C_1v95`` | 1.551     | 2.003      | 2.219     |
+| ``core_clk`` | ``ff_n40C_1v95`` | 0.998     | 1.042      | 1.178     |
 +--------------+------------------+-----------+------------+-----------+
-| ``ring_clk`` | ``ss_100C_1v60`` | 1.528     | 1.597      | 1.790     |
+| ``ring_clk`` | ``ss_100C_1v60`` | 1.646     | 1.680      | 1.695     |
 +--------------+------------------+-----------+------------+-----------+
-| ``ring_clk`` | ``tt_025C_1v80`` | 0.893     | 0.939      | 1.067     |
+| ``ring_clk`` | ``tt_025C_1v80`` | 0.928     | 0.948      | 0.960     |
 +--------------+------------------+-----------+------------+-----------+
-| ``ring_clk`` | ``ff_n40C_1v95`` | 0.624     | 0.659      | 0.761     |
+| ``ring_clk`` | ``ff_n40C_1v95`` | 0.613     | 0.628      | 0.637     |
 +--------------+------------------+-----------+------------+-----------+
 
-Over all its sinks, ``core_clk`` of that run reaches 3.65 to 7.27 ns at
-``ss_100C_1v60``, over the 3.5 ns limit, so these figures will change with
-the rebuilt tree. Its latest sinks at ``tt_025C_1v80`` and ``ff_n40C_1v95``
-(4.17 and 3.00 ns) are SRAM clock pins, whose load comes from the typical
-view, so those two figures are estimates.
+Over all its sinks, ``core_clk`` of that run reaches 1.99 to 3.82 ns at
+``ss_100C_1v60``, over the 3.5 ns limit in the target state's per-target
+branches, so the tree and these figures may still change. Its earliest sinks
+are SRAM clock pins; at ``tt_025C_1v80`` their load comes from the kit's
+typical view and at the other corners from run-time copies of it, so those
+figures are estimates.
 
 5 Start-up sequence
 ===================

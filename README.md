@@ -206,8 +206,10 @@ The pin order of each stepping is a source file in `flow/pins/`.
 database into `build/handoff/` (GDS, LEF abstract, Liberty at ss, tt and
 ff each from a session with one corner loaded, netlists, SPEF at each
 corner, the SDC of each mode); the integration notes say how. It has been
-run only on the routed layout of run `base-r53`, and the stepping B
-database does not exist yet, so its target stops with the missing file.
+run on the routed layout of run `base-r53` and, with
+`HANDOFF_DATABASE_base` naming it, on run `base5` before its ECO stage
+(every job passed, about four minutes). The stepping B database does not
+exist yet, so its target stops with the missing file.
 
 `make signoff` builds everything to GDS and runs the whole `signoff run`,
 then the project's own checks, each of which has been seen failing on a bad
