@@ -155,8 +155,9 @@ illegal macro or an unconnected supply), the floorplan check (frozen
 outline, utilization, region density, keep-outs, pin sides, the sample
 register at the north gap, lane 1's port-1 registers at the north faces,
 macro orientations, channels and the scan chains), and `signoff run
---early` on the placed database. It took 20 minutes on 8 threads from a
-clean clone with an empty HOME (`.ci/run` at commit f9728ee). `make
+--early` on the placed database. It took 15.5 minutes on 8 threads from a
+clean clone with an empty HOME (`.ci/run` at commit a5c41c9; 20.9
+minutes at 7cd9e9e beside a sign-off run). `make
 place`, `cts`, `route` and `final` build the flow stage by stage, each
 restarting from the first stage whose inputs changed in content; `build/`
 holds every result and is not committed. `make check-faults` shows each
