@@ -84,8 +84,11 @@ if {$phase eq "guides"} {
             odb::dbWire_destroy $wire
         }
     }
+    # As many congestion rounds as the route stage's (GLOBAL_ROUTE_ARGS in
+    # the flow's configuration): on base5, with its 6,104 antenna diodes, 30
+    # rounds left 37 regions at one track over and stopped with GRT-0116.
     set_thread_count 1
-    global_route -congestion_iterations 30 -congestion_report_file [file join $reports guides_congestion.rpt]
+    global_route -congestion_iterations 100 -congestion_report_file [file join $reports guides_congestion.rpt]
     write_guides $::env(ECO_GUIDES)
     exit
 }
