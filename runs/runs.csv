@@ -76,10 +76,11 @@ drt,closure RTL 442283 um2 scan chains,base-2 detailed route before the router's
 drt-eco,closure RTL 442283 um2 scan chains,post-route ECO on drt with guides around the kept wires (by hand),signoff --only slack electrical clocks antenna routing,-7.436,,,,0,,closure.rst
 base-2,closure RTL 442283 um2 scan chains,committed flow at cdf834d (route stage writes the detailed route before antenna repair),GDS; signoff --only slack electrical clocks antenna routing drc,-1.050,,0.049,0,0,,closure.rst
 b2,closure RTL 442283 um2 scan chains,stepping B ECO on the drt detailed route (bus up the north gap and along the corridor; by hand),stage timing phase (func ss),-7.083,-129.264,0.030,,0,,eco_route.rst
-c1,closure RTL 442283 um2 scan chains,stepping B ECO with the guides phase on base-2 6_final (by hand),detailed routing stopped on DRT-1231 at 15077 markers,,,,0,,eco_route.rst
+c1,closure RTL 442283 um2 scan chains,stepping B ECO with the guides phase on base-2 6_final (by hand),detailed routing stopped on DRT-1231 at 15077 markers,,,,0,,,eco_route.rst
 base3,closure RTL 442283 um2 scan chains,flow at a90b2f0 (slow-corner wire capacitance x1.3; slew and capacitance margin 20%; setup margin 0.3 ns; scan ends off two-gate branches),global route repair stopped on GRT-0232 (incremental reroute),-0.203,,,0,,,closure.rst
 base3dbg,closure RTL 442283 um2 scan chains,base3 after the tree with repair in four rounds each routed again whole,global route after repair (func constraints on the placement estimate: setup -0.113 ns; 7 slew misses),-3.113,,0.044,0,,,closure.rst
 base4-grt,closure RTL 442283 um2 scan chains,flow at ab873e5 (base3 placement; per-target gates fed from the south channel's mouth; repair at global routing in four rounds; 100 congestion iterations),global route after repair (flow constraints with test_mode free; func constraints on the placement estimate: setup -1.823 ns on three u_sincos_b read paths with long repeater chains and sample_i[4]; 5 slew misses),-4.20,-140.91,0.049,0,,,closure.rst
 base5-grt,closure RTL 442283 um2 scan chains,flow at 70cf043 (base4 placement and tree; electrical repair on the placement estimate before the route; four timing rounds),global route after repair (flow constraints with test_mode free; func constraints: no failing endpoint on the placement estimate and 32 at -2.396 ns on the route's estimate with 2231 slew misses),-2.117,,0.047,0,,,closure.rst
 base5,closure RTL 442283 um2 scan chains,base5-grt detailed-routed (44 rounds) with the route stage of 9c85722 (no antenna round after detailed routing),GDS; full signoff run before the post-route ECO stage (159 antenna nets; 916 slew and 19 capacitance misses at ss; clock report 3.815 ns),-2.527,-26.15,0.035,0,0,562270,closure.rst
 b3,closure RTL 442283 um2 scan chains,make stepping-b's recipe through a driver on base-2 6_final (six threads; 641 added 717 resized 450 moved 363 removed),detailed routing at 5 markers after 45 rounds (second session after DRT-1231); no final,-0.279,,0.051,0,,,eco_route.rst
+base5_eco,closure RTL 442283 um2 scan chains,make eco on base5 at a8a05fc (eight threads; 99 added 240 resized 162 moved; 863 nets rerouted; five antenna rounds),GDS; full signoff run SIGNOFF FAIL: core_clk_root_1_net and core_clk_tap_2_net cut by the route phase (routing lvs parasitics drc); 2 antenna nets; 86 slew and 10 capacitance misses at ss,-1.191,-8.554,0.044,0,1,567330,closure.rst
