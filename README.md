@@ -55,9 +55,28 @@ gives 3.815 ns of insertion at ss (limit 3.5 ns), in the coarse and
 per-target gate stages, the idle-power script an idle ratio of 15.1%
 (limit 15%), and the utilization script 77.0% in the densest
 100 um region of the routed layout (28 regions over 65%). The four-state and scan-flush
-checks pass on its netlist. The post-route
-ECO stage (`make eco`), which repairs on the extraction, has not yet run
-on base5 (*Run record: closure of the routed base*, section 11).
+checks pass on its netlist (*Run record: closure of the routed base*,
+section 11).
+
+The post-route ECO stage on base5 (`make eco VARIANT=base5`, eight
+threads, commit a8a05fc, 3 h 25 min; run `base5_eco`, section 13)
+repaired setup from -2.527 to -1.191 ns extracted (21 endpoints; hold
++0.044 ns) with 99 cells added, 240 resized and 162 moved, routed its 863
+changed nets to no marker and took the antenna nets from 164 to 2 in five
+rounds. Its full sign-off ends **SIGNOFF FAIL**: the route phase cut two
+trunk nets that it was not asked to change (`core_clk_root_1_net`,
+`core_clk_tap_2_net`), which the routing, LVS, parasitics and DRC checks
+find; the stage counts markers and antenna nets but no opens. That output
+is not signed, and base5 stays the recorded base. The remaining setup
+misses lie on two nets routed about 2.7 mm round the south channel's mouth
+for 250 and 373 um between their pins.
+
+Clock tree trials judged on the global route's parasitics, which on
+base5's tree came within 0.11 ns of the extraction (section 12), found
+one tree under 3.5 ns there (3.420 ns): a buffer beside the coarse gate
+driving the target centres, which stand at their groups' centres. It is
+being routed as run `base6` from base5's placement and is not yet part of
+the committed flow.
 
 Earlier runs fixed three causes in the flow (sections 7 to 9 of that
 record): the slow corner's extracted wire capacitance is 1.33 times the
