@@ -200,11 +200,11 @@ c56cb9d) it routed its 2,607 changed nets to no marker in two hours at
 four threads and finished two antenna rounds (86 and 12 nets) in 2 h
 20 min; the third (4 nets) was still routing when this was written, so
 there is no extracted figure of `base_eco` yet (section 10). The stage
-now runs at eight threads. It has not yet run on `base5`; its timing and
-repair phases, run by hand there, matched sign-off's slack (-2.527 ns) and
-repaired it to +0.100 ns on estimates with 99 cells added, 240 resized and
-863 nets to reroute (*Run record: closure of the routed base*, section 11). The variant
-takes its base's synthesized netlist, which sign-off reads.
+now runs at eight threads. On `base5` (run `base5_eco`) it repaired to
++0.100 ns on estimates and -1.191 ns extracted after the reroute, and its
+route phase cut two trunk nets, so that output fails sign-off (*Run
+record: closure of the routed base*, section 13). The variant takes its
+base's synthesized netlist, which sign-off reads.
 
 `make stepping-b` builds stepping B by its ECO on the signed base
 (`eco/sample_bus.tcl` moves the 49 sample-bus pins to the north edge's west
