@@ -445,12 +445,35 @@ when this record was written, so ``b3`` has no stepping B figure yet. The
 same pin stopping the first route in all three runs on base-2 suggests
 listing its net before the first session, which the stage does not do.
 
+Run ``b4``: ``make stepping-b`` on base5_eco
+--------------------------------------------
+
+``make stepping-b VARIANT=base5`` (eight threads, commit ``e682cb3``) on
+the ECO stage's output of base5 (*Run record: closure of the routed
+base*, section 13), the first run of the make target.
+
+* Timing phase, stepping B constraints: setup -1.191 ns at ss (the base's
+  own misses); the pulse inputs +3.758 ns and the sample outputs
+  +1.384 ns at ss; hold +0.044 ns at ff.
+* Edit and repair: 277 cells added, 29 resized, 27 moved and 339 removed;
+  69 sequential cells kept from the repair; 3,083 nets unrouted by the
+  edit and 3,523 given fresh guides. Setup after the repair, changed nets
+  estimated: +0.103 ns; hold +0.053 ns.
+* Detailed routing: the first session stopped on DRT-1231 at
+  ``u_echo_queue/head_slot[31]`` (``RESET_B``, ``net12437``), an untouched
+  pin as in every earlier run; the second stopped in the router's own
+  post-processing with DRT-0206 (connectivity) on ``core_clk_root_1_net``,
+  the trunk net that base5_eco had already cut.
+
+``b4`` has no routed result: it cannot pass until the base it starts from
+is whole.
+
 8 Not checked
 =============
 
-``make stepping-b`` has not run as a make target (``b3`` ran its recipe
-through a driver), and no stepping B layout exists that was derived from
-``base_eco``. ``b2`` ran on the detailed route before the base's
+``make stepping-b`` ran as a make target once (``b4``) and stopped in
+detailed routing on the cut trunk net of its base, so no stepping B
+layout exists that was derived from an ECO'd base. ``b2`` ran on the detailed route before the base's
 antenna repair and before the guides phase; ``c1`` ran on the base's final
 database before ``make eco``. Equivalence, the bench on the netlists, DRC,
 LVS, IR drop and sign-off's own timing were not run on any ECO result; the
