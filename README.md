@@ -214,10 +214,13 @@ stepping-b-check` runs `eco/check_places.py`, which holds flops, clock
 cells, macros, the other pins and the bus route to the base and fails on a
 moved flop. `signoff/echo_synth_b.toml` is its sign-off configuration, with
 its own limits file ahead of the locked one and a fault that the base
-budgets must fail. The make target has not run yet; its recipe, run by a
-driver on base-2's final database (run `b3`, six threads), repaired and
-routed the changed nets to 5 markers in 45 rounds, with no stepping B
-figure yet (*Run record: post-route ECO stage*, section 7). By hand on an early
+budgets must fail. As a make target on base5_eco (run `b4`, eight threads) it
+repaired to +0.103 ns on estimates with 277 cells added, 29 resized, 27
+moved and 339 removed, and its detailed route stopped on the router's
+connectivity check at the trunk net that base5_eco had cut; its recipe,
+run by a driver on base-2's final database (run `b3`), had routed the
+changed nets to 5 markers in 45 rounds. There is no stepping B figure yet
+(*Run record: post-route ECO stage*, section 7). By hand on an early
 copy of the routed base (run `b2`) the stepping B budgets were met
 (pulse +3.887 ns against 5.4 ns, sample +0.567 ns against 6.6 ns), the
 place check passed and 2.18% of instances changed, but setup fell to
