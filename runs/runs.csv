@@ -87,3 +87,7 @@ base5_eco,closure RTL 442283 um2 scan chains,make eco on base5 at a8a05fc (eight
 b4,closure RTL 442283 um2 scan chains,make stepping-b on base5_eco at e682cb3 (eight threads; 277 added 29 resized 27 moved 339 removed; 3523 nets with fresh guides),detailed routing stopped on DRT-0206 at core_clk_root_1_net (cut in base5_eco) after a DRT-1231 restart; no final,0.103,,0.053,0,,,eco_route.rst
 base6,closure RTL 442283 um2 scan chains,base5 placement with trial yJ of clock_trunk.tcl (buffer beside the coarse gate; target centres under 0.25 pF) through make final at six threads from a branch,detailed routing at 57 markers from round 36 to 43 when the run ended with the session; no final; repair at global routing -4.849 ns in the flow constraints,,,,0,57,,closure.rst
 b5t,closure RTL 442283 um2 scan chains,make stepping-b's sequence at f35b9b3 through a driver on base5_eco (cut trunk) at six threads (277 added 29 resized 27 moved 339 removed; 3529 nets with fresh guides incl. the six trunk nets),detailed routing to no marker without DRT-0206 after a DRT-1231 restart; first antenna round crashed (SIGSEGV in repair_antennas: ANTENNA_<n> numbering gap left by 220 removed diodes); no final,0.103,,0.053,0,0,,eco_route.rst
+base5-place-gr,closure RTL 442283 um2 scan chains,base5 placement (regenerated at eight threads) routed globally in a trial session with the flow's layers and reserves,global route of the placement; func constraints with ideal clocks on the route's estimate; 222 nets across the south channel's mouth,-2.241,-70.720,,0,,,closure.rst
+base7-place,closure RTL 442283 um2 scan chains,base5's flow with a soft blockage that lets placement fill 30% of the south channel; make place at seven threads from a branch,global route of the placement as base5-place-gr; 548 cells and 258 nets across the mouth,-1.163,-65.685,,0,,,closure.rst
+base7b-place,closure RTL 442283 um2 scan chains,the south channel blocked at 1% (commit 446c69f); make place at seven threads from a branch,global route of the placement as base5-place-gr; 107 cells and 18 nets across the mouth; densest 100 um region 72.2% (23 over 65%),-0.922,-57.199,,0,,,closure.rst
+base7b-grt,closure RTL 442283 um2 scan chains,make route at 446c69f at seven threads (tree stage 2 min; electrical repair 36 resized 24 buffers; four timing rounds),global route after repair in the flow constraints with test_mode free; 6209 diodes and 44 antenna nets left; tree on the global route's estimate 3.415 ns,0.127,,0.046,0,,,closure.rst
