@@ -113,7 +113,34 @@ foreach inst [$block getInsts] {
             set box_of($unit) [$inst getBBox]
         }
     }
+    foreach unit {u_sincos_b u_template_b} {
+        if {[string match "*${unit}*" [$inst getName]]} {
+            set box_of_south($unit) [$inst getBBox]
+        }
+    }
 }
 set table_box $box_of(u_target_table)
 row_blockage [$core xMin] [$box_of(u_queue_info) yMax] [$table_box xMax] [$table_box yMin]
 row_blockage [$core xMin] [$table_box yMax] [$table_box xMax] [$box_of(u_queue_due) yMin]
+
+# -----------------------------------------------------------------------------
+# South channel
+# -----------------------------------------------------------------------------
+
+# The channel between u_sincos_b and u_template_b (108 um) holds the core
+# clock's pin and root, carries the trunk up to the band at double width
+# and spacing, and leads to both macros' port-1 pins on their south faces.
+# Placed at the band's density it took 1,762 target-state cells on run
+# base5, and 222 nets then crossed its mouth against about 300 vertical
+# tracks on met2 and met4: global routing sent target-state nets up to
+# 3 mm round the macros, and two of them made the setup miss (Run record:
+# closure of the routed base, sections 14 and 15). The channel is kept
+# free of cells like the strips above; a trial that let placement fill 30%
+# of its sites still left 548 cells and 258 nets across the mouth.
+set channel_west [$box_of_south(u_sincos_b) xMax]
+set channel_east [$box_of_south(u_template_b) xMin]
+set channel_top  [expr {min([$box_of_south(u_sincos_b) yMax], [$box_of_south(u_template_b) yMax])}]
+if {$channel_east - $channel_west < $strip_limit} {
+    error "floorplan: the south channel is [expr {($channel_east - $channel_west) / $dbu}] um wide, a strip"
+}
+row_blockage $channel_west [$core yMin] $channel_east $channel_top
