@@ -31,8 +31,10 @@ The SRAMs block met1 to met4, so a cell behind a macro reaches the band
 only around it. Every strip between a macro and the core edge or the
 corridor, and every gap between two macros narrower than 80 um, holds no
 cells (section 6), and so do the channels over and under the target
-table. The logic stands in the band and in the two channels between the
-oscillator tables and the templates, which open onto it. The west pins
+table. The logic stands in the band and in the north channel between
+``u_sincos_a`` and ``u_template_a``, which opens onto it; the south
+channel between ``u_sincos_b`` and ``u_template_b`` holds the clock's root
+and trunk and no other logic. The west pins
 stand at the mouths of the channels above and below the table, and a 30 um
 strip along the west edge takes their nets there. The core clock enters at
 the south edge, at the mouth of the channel between the south oscillator
@@ -328,6 +330,16 @@ stray cell there.
 |                                      | only across the table (run ``up1``:     |
 |                                      | 40,000 um2 of cells there, global       |
 |                                      | routing overflow over the table)        |
++--------------------------------------+-----------------------------------------+
+| South channel between ``u_sincos_b`` | Its mouth carries the trunk and the     |
+| and ``u_template_b`` (108 um), up to | macros' port-1 nets; placed at the      |
+| the top of ``u_sincos_b``            | band's density it took 1,762            |
+|                                      | target-state cells, 222 nets crossed    |
+|                                      | the mouth and global routing sent       |
+|                                      | setup-critical nets 3 mm round the      |
+|                                      | macros (runs ``base5``, ``base7b``;     |
+|                                      | *Run record: closure of the routed      |
+|                                      | base*, section 15)                      |
 +--------------------------------------+-----------------------------------------+
 
 6.1 Sample bus register
