@@ -7,14 +7,15 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Routed layout of run base5](doc/images/routed.png)
+![Routed layout of run base7b](doc/images/routed.png)
 
 The picture is the routed layout of the closure configuration (run
-`base5`, before the post-route ECO stage), drawn by
+`base7b`, before the post-route ECO stage), drawn by
 `flow/scripts/layout_image.tcl`: seven SRAMs round the logic band, the
-target table upright in the west column. The global route's congestion of
+target table upright in the west column, and the south channel, which
+carries the clock's trunk, free of cells. The global route's congestion of
 the same run is in `doc/images/congestion.png` (`make congestion-image
-VARIANT=base5`).
+VARIANT=base7b`).
 The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
@@ -27,73 +28,63 @@ The block is **not signed off**. The closure revision changed the RTL
 (lane 1 reads its far SRAM port through registers at the pins, and a
 coarse gate stands ahead of the 64 per-target gates), froze the outline,
 stood the target table upright, built the core clock's tree from the
-floorplan with the clock pin on the south edge, and made global routing end
-with no overflow and antenna repair part of the flow.
+floorplan with the clock pin on the south edge, made global routing end
+with no overflow and antenna repair part of the flow, and keeps the south
+channel free of cells.
 
-The latest routed base is run `base5`: the committed flow at eight threads
-on the placement and tree of run `base4` (commit ab873e5), whose stage
-hashes are unchanged, with the route stage of commit 9c85722 (detailed
-routing from 74,551 markers to none in 44 rounds, 3 h 20 min; no antenna
-round after it, since the post-route ECO stage does that once). The full
-`signoff run signoff/echo_synth.toml -D variant=base5 --record` ends
-**SIGNOFF OPEN** (26 checks pass; its figures are `runs/signoff.csv`),
-after a first run that failed only because the pending row for clocks no
-longer had anything to hold and the record held figures of run
-`base-r53`. On base5 every check passes but three, which stand open in
-`signoff/pending`:
+**Recorded base, run `base7b`** (commit 446c69f's flow, seven threads). The
+channel between `u_sincos_b` and `u_template_b`, which carries the clock's
+trunk, now takes a 1% soft placement blockage like the strips behind the
+macros. On run `base5` it held 1,762 target-state cells, 222 nets crossed
+its mouth, and global routing sent setup-critical nets about 3 mm round
+the macros; on base7b's placement 18 nets cross it (a trial at 30% left
+258). The route stage repaired setup at global routing to +0.127 ns
+(base5: -2.117 ns), and detailed routing reached no marker in 33 rounds.
+The full `signoff run signoff/echo_synth.toml -D variant=base7b --record`,
+before the post-route ECO stage, ends **SIGNOFF OPEN** (27 checks pass;
+its figures are `runs/signoff.csv`). Setup is +0.488 ns at ss
+and hold +0.056 ns at ff, extracted; routing, DRC, LVS, IR drop, power,
+the clocks check, equivalence, gate-level simulation, bench, coverage and
+mutants pass. Two checks stand open in `signoff/pending`, both left to the
+post-route ECO stage:
 
-* slack: setup -2.527 ns at ss in func on 31 endpoints, the ring's read of
-  the shared frequency port, on two target-state nets that global routing
-  sends round the south channel's mouth; hold +0.035 ns;
-* electrical: 916 slew misses at ss (140 at tt) and 19 capacitance misses;
-* antenna: 159 nets, left by design to the ECO stage's rounds.
+* electrical: 671 slew misses at ss (none at tt and ff), 554 of them
+  antenna diode pins that come after the repair at global routing, and 10
+  capacitance misses on `u_queue_info`'s `dout0` outputs;
+* antenna: 138 nets.
 
-Routing, DRC, LVS, IR drop, power, the clocks check (port registers
-within 0.365 ns of their mean at ss, clock-pin slew 136 ps at tt), equivalence, gate-level
-simulation, bench, coverage and mutants pass on it. The own clock report
-gives 3.815 ns of insertion at ss (limit 3.5 ns), in the coarse and
-per-target gate stages, the idle-power script an idle ratio of 15.1%
-(limit 15%), and the utilization script 77.0% in the densest
-100 um region of the routed layout (28 regions over 65%). The four-state and scan-flush
-checks pass on its netlist (*Run record: closure of the routed base*,
-section 11).
+The own clock report gives 3.305 ns of insertion at ss (limit 3.5 ns) and
+the idle-power script 14.6% (limit 15%), both on sign-off's extraction;
+the utilization script finds 79.2% in the densest 100 um region of the
+routed layout (45 regions over 65%), along the band's south edge, which
+stays open (*Run record: closure of the routed base*, section 15).
 
-The post-route ECO stage on base5 (`make eco VARIANT=base5`, eight
-threads, commit a8a05fc, 3 h 25 min; run `base5_eco`, section 13)
-repaired setup from -2.527 to -1.191 ns extracted (21 endpoints; hold
-+0.044 ns) with 99 cells added, 240 resized and 162 moved, routed its 863
-changed nets to no marker and took the antenna nets from 164 to 2 in five
-rounds. Its full sign-off ends **SIGNOFF FAIL**: the route phase cut two
-trunk nets that it was not asked to change (`core_clk_root_1_net`,
-`core_clk_tap_2_net`), which the routing, LVS, parasitics and DRC checks
-find; the stage counts markers and antenna nets but no opens. That output
-is not signed, and base5 stays the recorded base. The remaining setup
-misses lie on two nets routed about 2.7 mm round the south channel's mouth
-for 250 and 373 um between their pins, which the channel's 1,771
-target-state cells leave with little room (section 14).
+**Next: the post-route ECO stage on base7b** (`make eco VARIANT=base7b`),
+which repairs slew, capacitance and antennas on the extraction and routes
+the changed nets and the trunk anew; it has not run yet. Base7b's ECO
+output is then the signed base, from which stepping B, the hand-off views
+and release 1.0 follow.
 
-The route phase now routes the trunk's six nets anew from the guides
-phase's guides (commit f35b9b3). Its rerun on base5 repeated the repair
-cell for cell and routed the first detailed route to no marker with no
-connectivity error; its first antenna round (161 nets, 651 diodes) routed to no marker in 53
-rounds, and its second (29 nets) was still routing when this was written,
-so there is no signed figure from it yet (section 14).
+**Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
+OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
+report of 3.815 ns and 15.1% idle power (section 11). Its post-route ECO
+stage repaired setup to -1.191 ns but cut two trunk nets, so its sign-off
+failed (section 13); the route phase now routes the trunk's six nets anew
+(commit f35b9b3). Its rerun on base5 (eight threads) routed the first
+detailed route and the first two antenna rounds to no marker (161 and 29
+nets) and was in its third round (3 nets) when this was written, so it has
+no signed figure yet (section 14).
 
-Clock tree trials judged on the global route's parasitics, which on
-base5's tree came within 0.11 ns of the extraction (section 12), found
-one tree under 3.5 ns there (3.420 ns): a buffer beside the coarse gate
-driving the target centres, which stand at their groups' centres. Routed
-as run `base6` from base5's placement, its detailed route stayed at 57
-markers from the 36th to the 43rd round, where the run ended with the
-session, so it has no extraction and is not part of the committed flow.
-
-Earlier runs fixed three causes in the flow (sections 7 to 9 of that
-record): the slow corner's extracted wire capacitance is 1.33 times the
-placement estimate, so the flow scales it by 1.3 and repairs with margins;
-a centre net of the tree detoured 2 mm, so the per-target gates in the
-south channel are fed from its mouth; and the electrical repair at global
-routing laid repeater chains along route detours, so it now runs on the
-placement estimate.
+Clock tree trials judged on the global route's parasitics (section 12)
+found a tree at 3.420 ns on base5's placement (a buffer beside the coarse
+gate); routed as run `base6`, its detailed route stayed at 57 markers and
+it is not part of the flow. Earlier runs fixed three causes in the flow
+(sections 7 to 9): the slow corner's extracted wire capacitance is 1.33
+times the placement estimate, so the flow scales it by 1.3 and repairs
+with margins; a centre net of the tree detoured 2 mm, so the per-target
+gates in the south channel are fed from its mouth; and the electrical
+repair at global routing laid repeater chains along route detours, so it
+now runs on the placement estimate.
 
 Flow figures name their run in `runs/runs.csv`. Bench, coverage and mutant
 figures come from `signoff run signoff/echo_synth.toml --only
@@ -102,11 +93,11 @@ parasitics estimated from placement, not extracted ones.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS -2.527 ns extracted, 31 endpoints, before the post-route ECO stage (no failing endpoint on the placement estimate at global routing) | `base5` |
-| Hold at ff_n40C_1v95 | 0 ns | WNS +0.035 ns extracted | `base5` |
-| Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.815 ns extracted (clock report by hand on sign-off's SPEF), 3.386 ns on the platform's placement estimate | `base5` |
-| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.365 ns at ss / 136 ps, extracted (`signoff` clocks check) | `base5` |
-| Idle power ratio, ss, standard cells | at most 15% | 15.1% extracted (idle-power script by hand on sign-off's SPEF: 5.99 of 39.57 mW) | `base5` |
+| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.488 ns extracted, before the post-route ECO stage (base5: -2.527 ns) | `base7b` |
+| Hold at ff_n40C_1v95 | 0 ns | WNS +0.056 ns extracted | `base7b` |
+| Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.305 ns extracted (clock report by hand on sign-off's SPEF; base5: 3.815 ns) | `base7b` |
+| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.418 ns at ss / 136 ps, extracted (`signoff` clocks check) | `base7b` |
+| Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.66 of 38.73 mW; base5: 15.1%) | `base7b` |
 | Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
 | Largest walk, 32 targets | at most 96 cycles | 77 cycles | bench, all runs |
@@ -115,11 +106,11 @@ parasitics estimated from placement, not extracted ones.
 | Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (29 of 30 with the extra bench); survivors 4 and 22 proven equivalent (`make proofs`) | `make check` |
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
-| Region density | below 65% | 77.0% densest 100 um region on the routed layout, 28 over (utilization script); 76.8% at placement with 35 over with growth to come | `base5`; `base3`, floorplan check |
-| Global route | no overflow | none after the tree, none after repair | `base5` |
-| Detailed route | no violation | none after 44 rounds (`signoff` routing check passes) | `base5` |
-| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); 159 antenna nets, left to the ECO stage; IR drop 0.106% on vccd1 (static) | `base5` |
-| Slew and capacitance | no miss | 916 slew and 19 capacitance misses at ss, extracted, before the ECO stage | `base5` |
+| Region density | below 65% | 79.2% densest 100 um region on the routed layout, 45 over (utilization script by hand); 72.2% at placement, 23 over | `base7b` |
+| Global route | no overflow | none after the tree, none after repair | `base7b` |
+| Detailed route | no violation | none after 33 rounds (`signoff` routing check passes) | `base7b` |
+| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); 138 antenna nets, left to the ECO stage; IR drop 0.106% on vccd1 (static) | `base7b` |
+| Slew and capacitance | no miss | 671 slew (554 on antenna diodes) and 10 capacitance misses at ss, extracted, before the ECO stage | `base7b` |
 
 ## Cells by unit
 
@@ -268,8 +259,8 @@ its misses the same way.
 |---|---|---|---|
 | `four-state` | `flow/scripts/four_state.py` | Icarus, four-state: no control or sample output unknown after reset | pass, run by hand on `base5` |
 | `scan-flush` | `flow/scripts/scan_flush.py` | Shift through all eight chains on the final netlist | pass, run by hand on `base5` |
-| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | fail at ss (listed miss), pass at tt and ff, run by hand on `base5` with sign-off's SPEF: 3.815 ns |
-| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | run by hand on `base5` (it measures, and the floorplan check judges): 77.0% densest region of the routed layout, 28 regions over 65% |
-| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | fail (listed miss), run by hand on `base5` with sign-off's slow SPEF: 15.1% |
+| `clock-report` | `flow/scripts/clock_report.tcl` | Insertion delay and skew, all and port registers, each mode and corner, and the deepest sinks stage by stage against the budget; fails over 3.5 ns at ss | pass, run by hand on `base7b` with sign-off's SPEF: 3.305 ns at ss (base5: 3.815 ns, a listed miss) |
+| `utilization` | `flow/scripts/density.py` | Utilization of the synthesized netlist and of the final layout, regions of 100 um | run by hand on `base7b` (it measures, and the floorplan check judges): 79.2% densest region of the routed layout, 45 regions over 65% |
+| `idle-power` | `flow/scripts/idle_power.py` | Idle standard-cell power against full load at ss, each over its bench window; fails over 15% | pass, run by hand on `base7b` with sign-off's slow SPEF: 14.6% (base5: 15.1%, a listed miss) |
 | `stepping-b-check` | `eco/check_places.py` | Flops, clock cells, macros and the other pins of stepping B in the signed base's places | not run: no stepping B database yet |
 | `idle-power-b` | `flow/scripts/idle_power.py` | The idle-power measurement on stepping B's database and extraction | not run: no stepping B database yet |
