@@ -186,7 +186,7 @@ of the block and of the parent add. The block takes 0.5% of it, from its
 supply pins to its cells, which leaves 1.5% to the parent's grid up to those
 pins. On the routed run ``base-r53``, fed at its supply pins, the block dropped
 0.40% on ``vccd1`` and 0.41% on ``vssd1``, with 4 mW for each SRAM (an
-estimate). ``signoff``'s static analysis of the routed run ``base5``, fed
+estimate). ``signoff``'s static analysis of the routed run ``base7b``, fed
 over the 864 met5 pin shapes of each rail, gives 0.106% on ``vccd1`` and
 0.103% on ``vssd1``; the SRAMs' power there is what their Liberty and the
 configuration state, so it is an estimate too.
@@ -201,7 +201,7 @@ clocks must run during reset, and each reset must be held low for at least
 200 ns (specification, section 5.4). After a core reset the time base must be
 loaded through ``pulse_time_load`` before the block is armed.
 
-The insertion delays of the routed run ``base5`` are given below (the
+The insertion delays of the routed run ``base7b`` are given below (the
 closure configuration before its post-route ECO stage), from the clock port
 to the clock pins of the port registers, which are the first registers
 behind every data input and the last in front of every output. They are
@@ -209,30 +209,31 @@ measured by the project's clock report on ``signoff``'s extraction of each
 corner, without on-chip variation derate, in one session for each corner;
 both modes give the same figures. The timing models include them in their
 arcs. ``signoff``'s clocks check, which averages over its own set of 115
-port registers, gives means of 3.118, 1.698 and 1.105 ns for ``core_clk``.
+port registers, gives means of 2.90, 1.59 and 1.04 ns for ``core_clk``.
 
 +--------------+------------------+-----------+------------+-----------+
 | Clock        | Corner           | Min (ns)  | Mean (ns)  | Max (ns)  |
 +==============+==================+===========+============+===========+
-| ``core_clk`` | ``ss_100C_1v60`` | 2.753     | 2.900      | 3.317     |
+| ``core_clk`` | ``ss_100C_1v60`` | 2.482     | 2.842      | 3.070     |
 +--------------+------------------+-----------+------------+-----------+
-| ``core_clk`` | ``tt_025C_1v80`` | 1.522     | 1.596      | 1.807     |
+| ``core_clk`` | ``tt_025C_1v80`` | 1.348     | 1.570      | 1.689     |
 +--------------+------------------+-----------+------------+-----------+
-| ``core_clk`` | ``ff_n40C_1v95`` | 0.998     | 1.042      | 1.178     |
+| ``core_clk`` | ``ff_n40C_1v95`` | 0.872     | 1.030      | 1.103     |
 +--------------+------------------+-----------+------------+-----------+
-| ``ring_clk`` | ``ss_100C_1v60`` | 1.646     | 1.680      | 1.695     |
+| ``ring_clk`` | ``ss_100C_1v60`` | 1.706     | 1.739      | 1.777     |
 +--------------+------------------+-----------+------------+-----------+
-| ``ring_clk`` | ``tt_025C_1v80`` | 0.928     | 0.948      | 0.960     |
+| ``ring_clk`` | ``tt_025C_1v80`` | 0.960     | 0.979      | 1.002     |
 +--------------+------------------+-----------+------------+-----------+
-| ``ring_clk`` | ``ff_n40C_1v95`` | 0.613     | 0.628      | 0.637     |
+| ``ring_clk`` | ``ff_n40C_1v95`` | 0.622     | 0.635      | 0.651     |
 +--------------+------------------+-----------+------------+-----------+
 
-Over all its sinks, ``core_clk`` of that run reaches 1.99 to 3.82 ns at
-``ss_100C_1v60``, over the 3.5 ns limit in the target state's per-target
-branches, so the tree and these figures may still change. Its earliest sinks
-are SRAM clock pins; at ``tt_025C_1v80`` their load comes from the kit's
-typical view and at the other corners from run-time copies of it, so those
-figures are estimates.
+Over all its sinks, ``core_clk`` of that run reaches 1.84 to 3.31 ns at
+``ss_100C_1v60``, within the 3.5 ns limit; the post-route ECO stage keeps
+the tree's cells in place but routes the trunk's nets anew, so these
+figures may still change by its output. Its earliest sinks are SRAM clock
+pins; at ``tt_025C_1v80`` their load comes from the kit's typical view and
+at the other corners from run-time copies of it, so those figures are
+estimates.
 
 5 Start-up sequence
 ===================
