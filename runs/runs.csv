@@ -84,6 +84,7 @@ base5-grt,closure RTL 442283 um2 scan chains,flow at 70cf043 (base4 placement an
 base5,closure RTL 442283 um2 scan chains,base5-grt detailed-routed (44 rounds) with the route stage of 9c85722 (no antenna round after detailed routing),GDS; full signoff run before the post-route ECO stage (159 antenna nets; 916 slew and 19 capacitance misses at ss; clock report 3.815 ns),-2.527,-26.15,0.035,0,0,562270,closure.rst
 b3,closure RTL 442283 um2 scan chains,make stepping-b's recipe through a driver on base-2 6_final (six threads; 641 added 717 resized 450 moved 363 removed),detailed routing at 5 markers after 45 rounds (second session after DRT-1231); no final,-0.279,,0.051,0,,,eco_route.rst
 base5_eco,closure RTL 442283 um2 scan chains,make eco on base5 at a8a05fc (eight threads; 99 added 240 resized 162 moved; 863 nets rerouted; five antenna rounds),GDS; full signoff run SIGNOFF FAIL: core_clk_root_1_net and core_clk_tap_2_net cut by the route phase (routing lvs parasitics drc); 2 antenna nets; 86 slew and 10 capacitance misses at ss,-1.191,-8.554,0.044,0,1,567330,closure.rst
+base5_eco-3,closure RTL 442283 um2 scan chains,make eco on base5 at ccc8b18 with the trunk nets routed anew (eight threads; five antenna rounds),GDS; full signoff run SIGNOFF OPEN (26 pass): routing lvs drc pass; 20 setup endpoints at ss; 1 antenna net; 90 slew and 9 capacitance pins at ss; clock report 3.807 ns; idle power 15.2%; densest region 77.8%,-1.182,-8.509,0.051,0,0,567176,closure.rst
 b4,closure RTL 442283 um2 scan chains,make stepping-b on base5_eco at e682cb3 (eight threads; 277 added 29 resized 27 moved 339 removed; 3523 nets with fresh guides),detailed routing stopped on DRT-0206 at core_clk_root_1_net (cut in base5_eco) after a DRT-1231 restart; no final,0.103,,0.053,0,,,eco_route.rst
 base6,closure RTL 442283 um2 scan chains,base5 placement with trial yJ of clock_trunk.tcl (buffer beside the coarse gate; target centres under 0.25 pF) through make final at six threads from a branch,detailed routing at 57 markers from round 36 to 43 when the run ended with the session; no final; repair at global routing -4.849 ns in the flow constraints,,,,0,57,,closure.rst
 b5t,closure RTL 442283 um2 scan chains,make stepping-b's sequence at f35b9b3 through a driver on base5_eco (cut trunk) at six threads (277 added 29 resized 27 moved 339 removed; 3529 nets with fresh guides incl. the six trunk nets),detailed routing to no marker without DRT-0206 after a DRT-1231 restart; first antenna round crashed (SIGSEGV in repair_antennas: ANTENNA_<n> numbering gap left by 220 removed diodes); no final,0.103,,0.053,0,0,,eco_route.rst
