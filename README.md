@@ -70,10 +70,11 @@ OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
 report of 3.815 ns and 15.1% idle power (section 11). Its post-route ECO
 stage repaired setup to -1.191 ns but cut two trunk nets, so its sign-off
 failed (section 13); the route phase now routes the trunk's six nets anew
-(commit f35b9b3). Its rerun on base5 (eight threads) routed the first
-detailed route and the first two antenna rounds to no marker (161 and 29
-nets) and was in its third round (3 nets) when this was written, so it has
-no signed figure yet (section 14).
+(commit f35b9b3). Its rerun on base5 (eight threads, commit ccc8b18) ran to
+its end and ended SIGNOFF OPEN with routing, DRC and LVS passing, so the
+trunk stays whole; setup stayed at -1.182 ns on the south channel's detour,
+with 90 slew misses, one antenna net, a clock report of 3.807 ns and 15.2%
+idle power (section 14, run `base5_eco-3`).
 
 Clock tree trials judged on the global route's parasitics (section 12)
 found a tree at 3.420 ns on base5's placement (a buffer beside the coarse
