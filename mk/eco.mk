@@ -27,9 +27,9 @@ endif
 # -----------------------------------------------------------------------------
 
 # eco_stage: flow variant written, SDC, edit script and settings of the
-# repair session, each possibly empty, and the routed database to start
-# from, VARIANT's unless given. The routed database is extracted and timed
-# in one session, repaired and routed globally in a
+# repair session, each possibly empty, the routed database to start from,
+# VARIANT's unless given, and the stage's hash. The routed database is
+# extracted and timed in one session, repaired and routed globally in a
 # second, given fresh guides for its changed nets from a global route of the
 # whole design in a third, and routed in detail in a fourth, which is run
 # again with more nets to reroute while it ends with status 3 (DRT-1231). The
@@ -38,44 +38,89 @@ endif
 # only repairs changes no logic.
 # Extraction and routing never share a session (Run record: post-route ECO
 # stage).
+#
+# Each phase leaves a marker phase.NAME.done in the variant's results when
+# it ends, and the route phase writes a database after its first detailed
+# route and after each antenna round (5_eco_route.N.odb). The stage starts
+# again from the first phase without a marker, and the route phase from its
+# newest database, as long as the folder's eco_stage.key (the variant built
+# from and the stage's hash) is the stage's own; otherwise the folder is
+# emptied. A phase that runs drops the markers of the phases after it. So a
+# session that ends during the stage loses only the phase, or the detailed
+# route, that it was in.
 ECO_ATTEMPTS = 4
+# eco_phase: variant, phase; skips a finished phase, and drops the markers
+# of the phases after it ahead of a run. eco_phase_end closes it.
+ECO_LATER_timing = repair guides route final after
+ECO_LATER_repair = guides route final after
+ECO_LATER_guides = route final after
+ECO_LATER_route  = final after
+ECO_LATER_final  = after
+ECO_LATER_after  =
+eco_phase = test -f $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/phase.$(2).done || { \
+	rm -f $(foreach later,$(ECO_LATER_$(2)),$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/phase.$(later).done) && \
+	echo "eco: $(1) phase $(2)" && 
+eco_phase_end = touch $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/phase.$(2).done; }
 
 define eco_stage
-	rm -rf $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1) $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)
+	key="$(VARIANT) $(6)"; dir=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1); \
+	if [ "$$(cat $$dir/eco_stage.key 2>/dev/null)" != "$$key" ]; then \
+	    rm -rf $$dir $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1) && mkdir -p $$dir && echo "$$key" > $$dir/eco_stage.key; \
+	else \
+	    echo "eco: $(1) goes on from$$(cd $$dir && ls phase.*.done 5_eco_route.*.odb 2>/dev/null | tr '\n' ' ' | sed 's/^/ /')"; \
+	fi
 	mkdir -p $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1) $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1) \
 	    $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)
+	$(call eco_phase,$(1),timing) \
 	ECO_PHASE=timing ECO_INPUT=$(or $(5),$(RESULTS)/6_final.odb) ECO_SDC=$(2) \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before \
-	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_before.log 2>&1
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_before.log 2>&1 && \
+	$(call eco_phase_end,$(1),timing)
+	$(call eco_phase,$(1),repair) \
+	rm -f $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_route.* && \
 	$(4) ECO_PHASE=repair ECO_INPUT=$(or $(5),$(RESULTS)/6_final.odb) ECO_SDC=$(2) ECO_EDIT_TCL=$(3) \
 	    ECO_OUTPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
 	    ECO_SPEF_slow=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.slow.spef \
 	    ECO_SPEF_fast=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/6_final.fast.spef \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_repair \
-	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_repair.log 2>&1
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_repair.log 2>&1 && \
+	$(call eco_phase_end,$(1),repair)
+	$(call eco_phase,$(1),guides) \
 	ECO_PHASE=guides ECO_SDC=$(2) \
 	    ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
 	    ECO_GUIDES=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/eco.guide \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_guides \
-	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_guides.log 2>&1
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_guides.log 2>&1 && \
+	$(call eco_phase_end,$(1),guides)
+	$(call eco_phase,$(1),route) \
+	dir=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1); reports=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_route; \
+	logs=$(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1); mkdir -p $$reports; \
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
 	    status=0; \
+	    round=$$(ls $$dir | sed -n 's/^5_eco_route\.\([0-9]*\)\.odb$$/\1/p' | sort -n | tail -n 1); \
+	    input=$$dir/5_eco_repair.odb; reroute=$$reports/reroute_nets.txt; \
+	    if [ -n "$$round" ]; then input=$$dir/5_eco_route.$$round.odb; reroute=$$reports/reroute_nets.$$round.txt; fi; \
+	    log=$$logs/eco_route.$$(( $$(ls $$logs | sed -n '/^eco_route\.[0-9]*\.log$$/p' | wc -l) + 1 )).log; \
+	    echo "eco: $(1) route from $$(basename $$input), log $$(basename $$log)"; \
 	    ECO_PHASE=route ECO_SDC=$(2) \
-	        ECO_GUIDES=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/eco.guide \
-	        ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
-	        ECO_OUTPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_1_fill.odb \
-	        ECO_REROUTE=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_route/reroute_nets.txt \
-	        ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_route \
-	        $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_route.$$attempt.log 2>&1 || status=$$?; \
+	        ECO_GUIDES=$$dir/eco.guide ECO_INPUT=$$input ECO_RESUME_ROUND=$$round \
+	        ECO_CHECKPOINT=$$dir/5_eco_route ECO_OUTPUT=$$dir/6_1_fill.odb \
+	        ECO_REROUTE=$$reroute ECO_REPORTS=$$reports \
+	        $(ECO_ROUTE) > $$log 2>&1 || status=$$?; \
 	    test $$status -eq 3 || break; \
 	done; \
-	test $$status -eq 0
-	cp $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.sdc $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_1_fill.sdc
-	cp $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/1_2_yosys.v
-	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	test $$status -eq 0 && \
+	$(call eco_phase_end,$(1),route)
+	$(call eco_phase,$(1),final) \
+	cp $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.sdc $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_1_fill.sdc && \
+	cp $(RESULTS)/1_2_yosys.v $(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/1_2_yosys.v && \
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds && \
+	$(call eco_phase_end,$(1),final)
+	$(call eco_phase,$(1),after) \
 	ECO_PHASE=timing ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/6_final.odb ECO_SDC=$(2) \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_after \
-	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_after.log 2>&1
+	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_after.log 2>&1 && \
+	$(call eco_phase_end,$(1),after)
 	cat $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_before/timing.rpt \
 	    $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_repair/changes.rpt \
 	    $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_after/timing.rpt
@@ -87,7 +132,7 @@ eco: $(STAMPS)/eco.$(ECO_HASH)
 
 $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
 	rm -f $(STAMPS)/eco.*
-	$(call eco_stage,$(VARIANT)_eco,flow/sdc/echo_synth.sdc,,)
+	$(call eco_stage,$(VARIANT)_eco,flow/sdc/echo_synth.sdc,,,,$(ECO_HASH))
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -104,7 +149,7 @@ stepping-b: $(STAMPS)/stepping_b.$(STEPPING_B_HASH)
 
 $(STAMPS)/stepping_b.$(STEPPING_B_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/stepping_b.*
-	$(call eco_stage,b,flow/sdc/echo_synth_b.sdc,$(PROJECT_DIR)/eco/sample_bus.tcl,,$(STEPPING_B_START))
+	$(call eco_stage,b,flow/sdc/echo_synth_b.sdc,$(PROJECT_DIR)/eco/sample_bus.tcl,,$(STEPPING_B_START),$(STEPPING_B_HASH))
 	$(OPENROAD_PYTHON) eco/check_places.py $(STEPPING_B_START) $(STEPPING_B_FINAL)
 	touch $@
 

@@ -122,11 +122,12 @@ routes.
 4 The stage
 ===========
 
-``flow/scripts/eco_route.tcl`` runs in three sessions, at a thread count of
-its own (four). ``make eco`` runs them on the routed database of the
-variant and writes the variant ``VARIANT_eco``; the runs of section 6
-drove the same three phases by hand, and the make target itself has not
-been run yet.
+``flow/scripts/eco_route.tcl`` runs in sessions of its own, one for each
+phase, at a thread count of its own (``ECO_THREADS`` in ``mk/eco.mk``,
+eight). ``make eco`` runs them on the routed database of the variant and
+writes the variant ``VARIANT_eco``; ``make stepping-b`` runs the same
+phases with the stepping B edit and writes ``b``. The runs of section 6
+drove the first three phases by hand, before the guides phase existed.
 
 1. *timing*: read_db, cut resistances from the kit's nominal LEF,
    extract_parasitics with the kit's maximum rules for ss and minimum rules
@@ -136,9 +137,32 @@ been run yet.
    -setup (margin 0.05 ns) and -hold (margin 0.05 ns), unchanged cells
    LOCKED around detailed_placement, odb::dbWire_destroy on each net whose
    pins changed or moved, global_route (the flow's settings), write_db.
-3. *route*: read_db, the listed nets' wires off, detailed_route with no
-   round cap, filler_placement, global_connect, write_db. Status 3 asks for
+3. *guides*: a global route of the whole design from no wires, whose
+   guides the changed nets and the clock trunk's nets take (*Run record:
+   closure of the routed base*, section 6).
+4. *route*: read_db, the listed nets' wires off, detailed_route with no
+   round cap, the antenna rounds (repair_antennas and detailed_route, at
+   most five), filler_placement, global_connect, write_db. Status 3 asks for
    another session (DRT-1231).
+5. *final*: the flow's own ``do-6_report`` and ``do-gds`` on the result.
+6. *after*: the timing phase again, on the final database.
+
+Restart. Each phase leaves a marker ``phase.NAME.done`` in the variant's
+results folder when it ends, and the route phase writes its database after
+the first detailed route (``5_eco_route.0.odb``) and after each antenna
+round's detailed route (``5_eco_route.N.odb``), through a temporary name so
+that a write cut short leaves nothing. A later ``make`` with the same stage
+hash (the file ``eco_stage.key`` holds the variant built from and the hash)
+skips the phases that have their marker, and the route phase goes on from
+its newest database with ``ECO_RESUME_ROUND`` set: the wires of the nets
+listed for that database (DRT-1231, ``reroute_nets.N.txt``) are taken off
+and routed first, and the antenna rounds go on from there. A phase that
+runs drops the markers of the phases after it, and the repair phase drops
+the route phase's databases. With another key the folder is emptied and
+the stage starts from the timing phase. A session that ends in the stage
+so loses only the phase or the detailed route that it was in; the first
+detailed route of base7b's ECO stage took more than three and a half
+hours (*Run record: closure of the routed base*, section 16).
 
 The fillers are named by row and site, so the gaps that the repair left
 alone get the same fillers back: with one cell resized, 118,753 of 118,755
@@ -515,7 +539,40 @@ and, with that net's wire taken off first, DRT-0206 on the same net
 (``net12437``), which the fresh session routed from the repair phase's
 guides. It was not pursued; ``b5t`` has no final database.
 
-8 Not checked
+8 Restart of the stage
+======================
+
+Two tests were run on the restart of section 4 (commit of this record).
+
+*Make logic.* ``make eco`` for a scratch variant, in a scratch build
+folder, with ``ECO_ROUTE`` and ``ORFS`` replaced by stubs that write each
+phase's outputs and log each call (no OpenROAD):
+
+* first call, the route stub writing ``5_eco_route.0.odb`` and then ending
+  with status 9 (a session cut short): timing, repair and guides ran, the
+  route phase failed, and make failed;
+* second call, the route stub ending once with status 3 (one net listed)
+  and then routing: timing, repair and guides were skipped, the route
+  phase read ``5_eco_route.0.odb`` with ``ECO_RESUME_ROUND`` 0 and
+  ``reroute_nets.0.txt`` twice (logs ``eco_route.2.log`` and ``.3.log``),
+  then the final and after phases ran and the stamp was written;
+* third call: nothing to be done;
+* with ``eco_stage.key`` changed by hand and the stamp removed, the folder
+  was emptied and all six phases ran again from the timing phase.
+
+*Route phase from a database.* Base7b's ``6_final.odb`` with its fillers
+removed, written as ``5_eco_route.0.odb`` in a scratch folder, and the route
+phase run on it with ``ECO_RESUME_ROUND`` 0 at four threads, by a driver
+that repeats the make target's loop (not committed). The first session
+stopped on DRT-1231 at two ``RESET_B`` pins (``net12624``, ``net12630``)
+after about 15 minutes and ended with status 3; the second took the two
+nets' wires off, routed them to no marker, wrote ``5_eco_route.0.odb``
+again and started the first antenna round on the base's 138 nets (544
+diodes). That round's detailed route was running when this record was
+written, so a checkpoint after an antenna round, and the output of a
+resumed route phase, are not yet seen.
+
+9 Not checked
 =============
 
 ``make stepping-b`` ran as a make target once (``b4``) and stopped in

@@ -7,8 +7,9 @@
 # The repair phase also takes ECO_OUTPUT, ECO_SPEF_slow and ECO_SPEF_fast,
 # and optionally ECO_EDIT_TCL, sourced ahead of the repair. The guides
 # phase takes ECO_GUIDES, which the route phase reads when it is set. The
-# route phase takes ECO_OUTPUT and ECO_REROUTE, and ends with status 3 when
-# it must be run again (see there).
+# route phase takes ECO_OUTPUT, ECO_REROUTE and ECO_CHECKPOINT, and
+# optionally ECO_RESUME_ROUND, and ends with status 3 when it must be run
+# again (see there).
 #
 # Extraction rewrites every routed wire of the session's database in an
 # order that the detailed router of this OpenROAD misreads: a turn into a
@@ -104,11 +105,25 @@ if {$phase eq "guides"} {
 # a stopped one in the same session keeps shapes of the stopped one, whose
 # markers never clear (Run record: post-route ECO stage).
 if {$phase eq "route"} {
-    foreach name {ECO_OUTPUT ECO_REROUTE} {
+    foreach name {ECO_OUTPUT ECO_REROUTE ECO_CHECKPOINT} {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
             error "eco_route: $name is not set"
         }
     }
+
+    # Checkpoints. The database is written as ECO_CHECKPOINT.N.odb after the
+    # first detailed route (N = 0) and after each antenna round's (N = the
+    # round), so that a session that ends during a later detailed route
+    # loses only that route. With ECO_RESUME_ROUND set, ECO_INPUT is the
+    # checkpoint of that round and routing goes on from it.
+    set resume [expr {[info exists ::env(ECO_RESUME_ROUND)] && $::env(ECO_RESUME_ROUND) ne ""}]
+    proc write_checkpoint {round} {
+        set path $::env(ECO_CHECKPOINT).$round.odb
+        write_db $path.part
+        file rename -force $path.part $path
+        puts "eco_route: checkpoint $path"
+    }
+
     set reroute {}
     if {[file exists $::env(ECO_REROUTE)]} {
         set file [open $::env(ECO_REROUTE)]
@@ -122,96 +137,112 @@ if {$phase eq "route"} {
         }
     }
 
-    # The trunk's nets, which carry the non-default rule clock_trunk, are
-    # routed anew like changed nets. Kept, the detailed router took pieces
-    # of their wires while it routed the changed nets among them and left
-    # the root net in three pieces, with no marker and no DRT-0206 (Run
-    # record: closure of the routed base, section 13).
-    set trunk_nets {}
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
-        lappend trunk_nets [$net getName]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    if {![llength $trunk_nets]} {
-        error "eco_route: no net with the non-default rule clock_trunk"
-    }
-    puts "eco_route: trunk nets routed anew: [join $trunk_nets { }]"
-
-    # Guides of the changed nets and the trunk's nets from the guides phase
-    if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) ne ""} {
-        set file [open [file rootname $::env(ECO_INPUT)].nets]
-        set changed [split [string trim [read $file]] "\n"]
-        close $file
-        foreach name $trunk_nets {
-            if {$name ni $changed} {
-                lappend changed $name
-            }
-        }
-        set boxes {}
-        set file [open $::env(ECO_GUIDES)]
-        set name ""
-        while {[gets $file line] >= 0} {
-            set fields [split [string trim $line]]
-            if {[llength $fields] == 1 && $line ni {( )}} {
-                set name [lindex $fields 0]
-            } elseif {[llength $fields] == 5} {
-                dict lappend boxes $name $fields
-            }
-        }
-        close $file
-        set tech [ord::get_db_tech]
-        set replaced 0
-        foreach name $changed {
-            if {$name eq ""} continue
-            if {![dict exists $boxes $name]} {
-                error "eco_route: no fresh guide for the changed net $name"
-            }
-            set net [$block findNet $name]
-            $net clearGuides
-            foreach box [dict get $boxes $name] {
-                lassign $box x0 y0 x1 y1 layer
-                set layer [$tech findLayer $layer]
-                odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-            }
-            incr replaced
-        }
-        puts "eco_route: fresh guides for $replaced changed nets"
-    }
-
     source [file join [file dirname [info script]] route_layers.tcl]
     set route [list detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1]
-    if {[catch {tee -variable route_log $route} message]} {
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {![llength $pins]} {
-            error "eco_route: detailed_route failed: $message"
+    proc run_route {} {
+        global route route_log block
+        if {[catch {tee -variable route_log $route} message]} {
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+            if {![llength $pins]} {
+                error "eco_route: detailed_route failed: $message"
+            }
+            set file [open $::env(ECO_REROUTE) a]
+            foreach {line pin} $pins {
+                set slash [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+                puts $file [$net getName]
+                puts "eco_route: [$net getName] to be routed again for $pin"
+            }
+            close $file
+            exit 3
         }
-        set file [open $::env(ECO_REROUTE) a]
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            puts $file [$net getName]
-            puts "eco_route: [$net getName] to be routed again for $pin"
+    }
+
+    if {$resume} {
+        set rounds $::env(ECO_RESUME_ROUND)
+        puts "eco_route: resumed after antenna round $rounds"
+        if {[llength $reroute]} {
+            run_route
+            write_checkpoint $rounds
         }
-        close $file
-        exit 3
+    } else {
+        # The trunk's nets, which carry the non-default rule clock_trunk, are
+        # routed anew like changed nets. Kept, the detailed router took pieces
+        # of their wires while it routed the changed nets among them and left
+        # the root net in three pieces, with no marker and no DRT-0206 (Run
+        # record: closure of the routed base, section 13).
+        set trunk_nets {}
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+            lappend trunk_nets [$net getName]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        if {![llength $trunk_nets]} {
+            error "eco_route: no net with the non-default rule clock_trunk"
+        }
+        puts "eco_route: trunk nets routed anew: [join $trunk_nets { }]"
+
+        # Guides of the changed nets and the trunk's nets from the guides phase
+        if {[info exists ::env(ECO_GUIDES)] && $::env(ECO_GUIDES) ne ""} {
+            set file [open [file rootname $::env(ECO_INPUT)].nets]
+            set changed [split [string trim [read $file]] "\n"]
+            close $file
+            foreach name $trunk_nets {
+                if {$name ni $changed} {
+                    lappend changed $name
+                }
+            }
+            set boxes {}
+            set file [open $::env(ECO_GUIDES)]
+            set name ""
+            while {[gets $file line] >= 0} {
+                set fields [split [string trim $line]]
+                if {[llength $fields] == 1 && $line ni {( )}} {
+                    set name [lindex $fields 0]
+                } elseif {[llength $fields] == 5} {
+                    dict lappend boxes $name $fields
+                }
+            }
+            close $file
+            set tech [ord::get_db_tech]
+            set replaced 0
+            foreach name $changed {
+                if {$name eq ""} continue
+                if {![dict exists $boxes $name]} {
+                    error "eco_route: no fresh guide for the changed net $name"
+                }
+                set net [$block findNet $name]
+                $net clearGuides
+                foreach box [dict get $boxes $name] {
+                    lassign $box x0 y0 x1 y1 layer
+                    set layer [$tech findLayer $layer]
+                    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+                }
+                incr replaced
+            }
+            puts "eco_route: fresh guides for $replaced changed nets"
+        }
+
+        run_route
+        set rounds 0
+        write_checkpoint 0
     }
 
     # Antennas
     # Rerouted nets break the antenna rules as routes of the flow do, so the
     # flow's repair after detailed routing is repeated here, before fill.
-    set rounds 0
     while {$rounds < 5 && [check_antennas]} {
         incr rounds
         if {![repair_antennas -ratio_margin 10]} {
             break
         }
-        {*}$route
+        run_route
+        write_checkpoint $rounds
     }
     puts "eco_route: antenna rounds $rounds"
     check_antennas -report_file [file join $reports antennas.rpt]
