@@ -93,3 +93,4 @@ base7-place,closure RTL 442283 um2 scan chains,base5's flow with a soft blockage
 base7b-place,closure RTL 442283 um2 scan chains,the south channel blocked at 1% (commit 446c69f); make place at seven threads from a branch,global route of the placement as base5-place-gr; 107 cells and 18 nets across the mouth; densest 100 um region 72.2% (23 over 65%),-0.922,-57.199,,0,,,closure.rst
 base7b-grt,closure RTL 442283 um2 scan chains,make route at 446c69f at seven threads (tree stage 2 min; electrical repair 36 resized 24 buffers; four timing rounds),global route after repair in the flow constraints with test_mode free; 6209 diodes and 44 antenna nets left; tree on the global route's estimate 3.415 ns,0.127,,0.046,0,,,closure.rst
 base7b,closure RTL 442283 um2 scan chains,make route and final at 446c69f at seven threads (detailed route 33 rounds 2 h 25 min),GDS; full signoff run before the post-route ECO stage: SIGNOFF OPEN with antenna (138 nets) and electrical (671 slew and 10 capacitance pins at ss) open; clock report 3.305 ns; idle power 14.6%; densest region 79.2% (45 over),0.488,0,0.056,0,0,555940,closure.rst
+base7b_eco-1,closure RTL 442283 um2 scan chains,make eco on base7b at ac80669 (eight threads; 85 added 238 resized 162 moved; 803 nets rerouted),first detailed route of the route phase held 3 markers from round 43; stopped in round 53 after 3 h 40 min (stubborn tiles); no antenna round and no final,0.488,0.000,0.056,0,3,,closure.rst

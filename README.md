@@ -59,11 +59,17 @@ the utilization script finds 79.2% in the densest 100 um region of the
 routed layout (45 regions over 65%), along the band's south edge, which
 stays open (*Run record: closure of the routed base*, section 15).
 
-**Next: the post-route ECO stage on base7b** (`make eco VARIANT=base7b`),
-which repairs slew, capacitance and antennas on the extraction and routes
-the changed nets and the trunk anew; it has not run yet. Base7b's ECO
-output is then the signed base, from which stepping B, the hand-off views
-and release 1.0 follow.
+**Post-route ECO stage on base7b: no result yet.** Its first run
+(`make eco VARIANT=base7b`, eight threads) repaired 306 slew, 16
+capacitance and 4 fanout violations on the extraction (85 cells added, 238
+resized, 162 moved), but the first detailed route of its route phase held
+3 markers from its 43rd round, and its stubborn-tiles rounds grew to over
+45 minutes each; it was stopped 3 h 40 min into that route, with the
+antenna rounds still ahead (*Run record: closure of the routed base*,
+section 16). The stage now writes its database after each phase and each
+detailed route and goes on from there in the next `make eco`, so that it
+can finish across sessions. Base7b's ECO output is then the signed base,
+from which stepping B, the hand-off views and release 1.0 follow.
 
 **Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
 OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
@@ -196,7 +202,11 @@ guides from a global route of the whole design, routes them in detail, repairs t
 (the only antenna rounds after detailed routing, since the route stage
 runs none), and runs the flow's final report and GDS on
 the new variant `base_eco`, which `make signoff`, the own checks and `make
-layout-image` read. Its phases were run by hand on the routed layout of run
+layout-image` read. Each phase leaves a marker, and the route phase writes its
+database after the first detailed route and after each antenna round, so a
+`make eco` cut short by the end of a session goes on from the last phase
+or route that it finished (*Run record: post-route ECO stage*, sections 4
+and 8). Its phases were run by hand on the routed layout of run
 `base-r53` and on an early copy of run `base-2` (*Run record: closure of
 the routed base*, section 6). As a make target on `base-2` (commit
 c56cb9d) it routed its 2,607 changed nets to no marker in two hours at
@@ -236,7 +246,7 @@ copy of the routed base (run `b2`) the stepping B budgets were met
 (pulse +3.887 ns against 5.4 ns, sample +0.567 ns against 6.6 ns), the
 place check passed and 2.18% of instances changed, but setup fell to
 -7.083 ns from guide detours of the rerouted nets (*Run record: post-route
-ECO stage*, sections 7 and 8).
+ECO stage*, sections 7 and 9).
 
 The pin order of each stepping is a source file in `flow/pins/`.
 `make handoff` writes the hand-off views of each stepping from its routed
