@@ -539,6 +539,30 @@ and, with that net's wire taken off first, DRT-0206 on the same net
 (``net12437``), which the fresh session routed from the repair phase's
 guides. It was not pursued; ``b5t`` has no final database.
 
+Run ``b7t``: the stage's sequence on base7b before its ECO
+------------------------------------------------------------
+
+A driver in the build folder (not committed) ran ``make stepping-b``'s
+commands of commit ``ac80669`` (before the restart of section 4) into the
+flow variant ``b7t``, at seven threads, on base7b's final database, since
+base7b's own ECO stage had no output yet. The base was not ECO'd, so the
+repair also met base7b's electrical misses.
+
+* Timing phase in the stepping B constraints: pulse +3.664 ns and sample
+  +1.205 ns of setup at ss.
+* Edit and repair: repair_design found 290 slew, 16 capacitance and 4
+  fanout violations (202 resized, 102 buffers), one hold buffer; 348
+  cells added, 202 resized, 448 moved and 436 removed.
+* Route, first session: DRT-1231 at two ``RESET_B`` pins (``net12624``,
+  ``net12630``). Second session: the first detailed route ended with no
+  marker, and the antenna rounds found 168, 18, 7 and 2 nets (588, 116, 55
+  and 21 diodes), each round's detailed route ending with no marker. The
+  renumbered diodes of ``eco/sample_bus.tcl`` kept ``repair_antennas``
+  from crashing in all four rounds.
+* The fifth antenna round was routing 3 h 20 min into the second session
+  when this record was written; ``b7t`` has no final database, place check
+  or sign-off yet.
+
 8 Restart of the stage
 ======================
 
