@@ -556,9 +556,9 @@ repair also met base7b's electrical misses.
 * Route, first session: DRT-1231 at two ``RESET_B`` pins (``net12624``,
   ``net12630``). Second session: the first detailed route ended with no
   marker, and the antenna rounds found 168, 18, 7 and 2 nets (588, 116, 55
-  and 21 diodes), each round's detailed route ending with no marker. The
-  renumbered diodes of ``eco/sample_bus.tcl`` kept ``repair_antennas``
-  from crashing in all four rounds.
+  and 21 diodes), each round's detailed route ending with no marker. With
+  the diodes renumbered by ``eco/sample_bus.tcl``, ``repair_antennas``
+  did not crash in any of the four rounds.
 * The fifth antenna round was routing 3 h 20 min into the second session
   when this record was written; ``b7t`` has no final database, place check
   or sign-off yet.
