@@ -559,9 +559,26 @@ repair also met base7b's electrical misses.
   and 21 diodes), each round's detailed route ending with no marker. With
   the diodes renumbered by ``eco/sample_bus.tcl``, ``repair_antennas``
   did not crash in any of the four rounds.
-* The fifth antenna round was routing 3 h 20 min into the second session
-  when this record was written; ``b7t`` has no final database, place check
-  or sign-off yet.
+* The fifth antenna round left one net over the rules; fill, the flow's
+  final report and GDS followed (about 3 h 30 min for the second route
+  session).
+* Timing phase on the final database, in the flow constraints (scan_en
+  and test_mode free): setup -0.628 ns at ss on 149 endpoints (-48.695 ns
+  in all), hold +0.051 ns at ff. The worst paths start at ``scan_en``
+  into lane 1 (-0.628 ns), a case-held input in sign-off's func mode, but
+  lane 1's own ``rotate_q_rows[77]`` to ``rotated_q[16]`` misses by
+  0.573 ns too. The stepping B ports: pulse +3.945 ns and sample
+  +0.175 ns of setup at ss.
+* ``eco/check_places.py``: 6,690 flops and 620 clock cells and macros in
+  their places and the other 108 ports unchanged (pass), but the sample
+  bus fails: the net ``north_gap_1_sample_i_10`` of ``sample_i[10]``
+  leaves the corridor at (1241.77, 756.50) um, west of the gap at x
+  1257.5 to 1366.8 um.
+
+So the stepping B sequence runs through on base7b, and on this trial the
+route of one sample net and lane 1's setup miss its targets. Sign-off was
+not run on ``b7t``, and the causes of the detour and of lane 1's loss are
+not yet read.
 
 8 Restart of the stage
 ======================

@@ -94,3 +94,4 @@ base7b-place,closure RTL 442283 um2 scan chains,the south channel blocked at 1% 
 base7b-grt,closure RTL 442283 um2 scan chains,make route at 446c69f at seven threads (tree stage 2 min; electrical repair 36 resized 24 buffers; four timing rounds),global route after repair in the flow constraints with test_mode free; 6209 diodes and 44 antenna nets left; tree on the global route's estimate 3.415 ns,0.127,,0.046,0,,,closure.rst
 base7b,closure RTL 442283 um2 scan chains,make route and final at 446c69f at seven threads (detailed route 33 rounds 2 h 25 min),GDS; full signoff run before the post-route ECO stage: SIGNOFF OPEN with antenna (138 nets) and electrical (671 slew and 10 capacitance pins at ss) open; clock report 3.305 ns; idle power 14.6%; densest region 79.2% (45 over),0.488,0,0.056,0,0,555940,closure.rst
 base7b_eco-1,closure RTL 442283 um2 scan chains,make eco on base7b at ac80669 (eight threads; 85 added 238 resized 162 moved; 803 nets rerouted),first detailed route of the route phase held 3 markers from round 43; stopped in round 53 after 3 h 40 min (stubborn tiles); no antenna round and no final,0.488,0.000,0.056,0,3,,closure.rst
+b7t,closure RTL 442283 um2 scan chains,make stepping-b's sequence at ac80669 through a driver on base7b's final before its ECO (seven threads; 348 added 202 resized 448 moved 436 removed; five antenna rounds 168 18 7 2 1 nets),final and GDS; timing phase in the flow constraints; pulse +3.945 sample +0.175 ns; place check fails on sample_i[10] outside the corridor; no sign-off,-0.628,-48.695,0.051,0,,,eco_route.rst
