@@ -560,7 +560,7 @@ repair also met base7b's electrical misses.
   the diodes renumbered by ``eco/sample_bus.tcl``, ``repair_antennas``
   did not crash in any of the four rounds.
 * The fifth antenna round left one net over the rules; fill, the flow's
-  final report and GDS followed (about 3 h 30 min for the second route
+  final report and GDS followed (3 h 25 min for the second route
   session).
 * Timing phase on the final database, in the flow constraints (scan_en
   and test_mode free): setup -0.628 ns at ss on 149 endpoints (-48.695 ns
