@@ -238,8 +238,13 @@ then crashed in its first antenna round: the edit removes 220 antenna
 diodes, and `repair_antennas` names new diodes from the first gap in
 their numbering upwards and collides with an existing name. The edit now
 gives the removed diodes' numbers to the highest-numbered ones, which
-cured the crash on that route's database. There is no stepping B figure
-yet (*Run record: post-route ECO stage*, section 7). `make signoff` now
+cured the crash on that route's database. A trial of the sequence on
+base7b's final, before its ECO (run `b7t`), routed through five antenna
+rounds with no crash and met both port budgets (pulse +3.945 ns, sample
++0.175 ns at ss, flow constraints), but its place check failed on one
+sample net outside the corridor and lane 1 lost 0.573 ns of setup; it is a
+trial with no sign-off, so there is no stepping B figure yet (*Run record:
+post-route ECO stage*, section 7). `make signoff` now
 builds stepping B after the base's ECO and runs both configurations, with
 stepping B's place check and idle power among the own checks. By hand on an early
 copy of the routed base (run `b2`) the stepping B budgets were met
