@@ -122,6 +122,9 @@ if {$phase eq "route"} {
         write_db $path.part
         file rename -force $path.part $path
         puts "eco_route: checkpoint $path"
+        # A later stop with DRT-1231 lists its net for the session that
+        # resumes from this checkpoint.
+        set ::env(ECO_REROUTE) [file join $::env(ECO_REPORTS) reroute_nets.$round.txt]
     }
 
     set reroute {}
@@ -138,7 +141,18 @@ if {$phase eq "route"} {
     }
 
     source [file join [file dirname [info script]] route_layers.tcl]
-    set route [list detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1]
+    # Each detailed route ends after ECO_ROUTE_END_ITER rounds (30 unless
+    # set). On base7b the first route held 8 markers after 28 rounds and
+    # still 3 after 52, while its last rounds, on the stubborn tiles, took
+    # from 15 to over 45 minutes each (Run record: closure of the routed
+    # base, section 16). The nets of the markers left are then taken off
+    # and routed again along their guides (clear_markers).
+    set end_iter 30
+    if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+        set end_iter $::env(ECO_ROUTE_END_ITER)
+    }
+    set route [list detailed_route -output_drc [file join $reports route_drc.rpt] -verbose 1 \
+                   -droute_end_iter $end_iter]
     proc run_route {} {
         global route route_log block
         if {[catch {tee -variable route_log $route} message]} {
@@ -159,11 +173,80 @@ if {$phase eq "route"} {
         }
     }
 
+    # Markers of the last detailed route, from its report: a list of the
+    # marker count and the signal nets that the markers name.
+    proc route_markers {} {
+        global reports block
+        set path [file join $reports route_drc.rpt]
+        if {![file exists $path]} {
+            error "eco_route: no marker report $path"
+        }
+        set file [open $path]
+        set text [read $file]
+        close $file
+        set count [regexp -all {violation type:} $text]
+        set nets {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco_route: marker net $name is not in the design"
+            }
+            if {[$net isSpecial] || $name in $nets} continue
+            lappend nets $name
+        }
+        if {$count > 0 && ![regexp -all {srcs:} $text]} {
+            error "eco_route: $count markers without sources in $path"
+        }
+        return [list $count $nets]
+    }
+
+    # Up to two passes: the nets of the markers are taken off and routed
+    # again. A pass that leaves as many markers as before ends the passes.
+    proc clear_markers {} {
+        global block
+        lassign [route_markers] count nets
+        puts "eco_route: $count markers after detailed routing"
+        set passes 0
+        for {set pass 1} {$pass <= 2 && $count > 0} {incr pass} {
+            if {![llength $nets]} {
+                puts "eco_route: the markers name no signal net"
+                break
+            }
+            puts "eco_route: marker pass $pass routes again [join $nets { }]"
+            foreach name $nets {
+                set wire [[$block findNet $name] getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            run_route
+            set passes $pass
+            set before $count
+            lassign [route_markers] count nets
+            puts "eco_route: $count markers after marker pass $pass"
+            if {$count >= $before} break
+        }
+        return $passes
+    }
+
+    # A detailed route, its checkpoint, the marker passes and, when they
+    # ran, the checkpoint again. A stop in the marker passes resumes from
+    # the first checkpoint and starts the passes again from the report of
+    # the last detailed route that ended.
+    proc route_round {round} {
+        run_route
+        write_checkpoint $round
+        if {[clear_markers]} {
+            write_checkpoint $round
+        }
+    }
+
     if {$resume} {
         set rounds $::env(ECO_RESUME_ROUND)
         puts "eco_route: resumed after antenna round $rounds"
         if {[llength $reroute]} {
-            run_route
+            route_round $rounds
+        } elseif {[clear_markers]} {
             write_checkpoint $rounds
         }
     } else {
@@ -228,9 +311,8 @@ if {$phase eq "route"} {
             puts "eco_route: fresh guides for $replaced changed nets"
         }
 
-        run_route
         set rounds 0
-        write_checkpoint 0
+        route_round 0
     }
 
     # Antennas
@@ -241,8 +323,7 @@ if {$phase eq "route"} {
         if {![repair_antennas -ratio_margin 10]} {
             break
         }
-        run_route
-        write_checkpoint $rounds
+        route_round $rounds
     }
     puts "eco_route: antenna rounds $rounds"
     check_antennas -report_file [file join $reports antennas.rpt]
