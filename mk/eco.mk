@@ -12,7 +12,7 @@ ECO_ROUTE   = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_VIEWS=$(FLOW_BUI
 
 ECO_INPUTS        = flow/scripts/eco_route.tcl flow/scripts/layer_rc.tcl flow/scripts/route_layers.tcl flow/scripts/pre_global_route.tcl \
                     flow/scripts/tie_padding.tcl flow/sdc/echo_synth.sdc
-STEPPING_B_INPUTS = $(ECO_INPUTS) eco/sample_bus.tcl flow/sdc/echo_synth_b.sdc flow/pins/echo_synth_b.pins \
+STEPPING_B_INPUTS = $(ECO_INPUTS) eco/sample_bus.tcl eco/sample_bus_guides.tcl flow/sdc/echo_synth_b.sdc flow/pins/echo_synth_b.pins \
                     flow/scripts/pins.tcl
 
 ECO_HASH        := $(call stage_hash,eco,,$(FINAL_HASH),$(ECO_INPUTS))
@@ -26,8 +26,8 @@ endif
 # ECO stage
 # -----------------------------------------------------------------------------
 
-# eco_stage: flow variant written, SDC, edit script and settings of the
-# repair session, each possibly empty, the routed database to start from,
+# eco_stage: flow variant written, SDC, edit script of the repair session,
+# settings of the repair and guides sessions, each possibly empty, the routed database to start from,
 # VARIANT's unless given, and the stage's hash. The routed database is
 # extracted and timed in one session, repaired and routed globally in a
 # second, given fresh guides for its changed nets from a global route of the
@@ -86,7 +86,7 @@ define eco_stage
 	    $(ECO_ROUTE) > $(FLOW_BUILD)/logs/sky130hd/echo_synth/$(1)/eco_repair.log 2>&1 && \
 	$(call eco_phase_end,$(1),repair)
 	$(call eco_phase,$(1),guides) \
-	ECO_PHASE=guides ECO_SDC=$(2) \
+	$(4) ECO_PHASE=guides ECO_SDC=$(2) \
 	    ECO_INPUT=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/5_eco_repair.odb \
 	    ECO_GUIDES=$(FLOW_BUILD)/results/sky130hd/echo_synth/$(1)/eco.guide \
 	    ECO_REPORTS=$(FLOW_BUILD)/reports/sky130hd/echo_synth/$(1)/eco_guides \
@@ -149,7 +149,7 @@ stepping-b: $(STAMPS)/stepping_b.$(STEPPING_B_HASH)
 
 $(STAMPS)/stepping_b.$(STEPPING_B_HASH): | $(STAMPS)/eco.$(ECO_HASH)
 	rm -f $(STAMPS)/stepping_b.*
-	$(call eco_stage,b,flow/sdc/echo_synth_b.sdc,$(PROJECT_DIR)/eco/sample_bus.tcl,,$(STEPPING_B_START),$(STEPPING_B_HASH))
+	$(call eco_stage,b,flow/sdc/echo_synth_b.sdc,$(PROJECT_DIR)/eco/sample_bus.tcl,ECO_GUIDES_TCL=$(PROJECT_DIR)/eco/sample_bus_guides.tcl,$(STEPPING_B_START),$(STEPPING_B_HASH))
 	$(OPENROAD_PYTHON) eco/check_places.py $(STEPPING_B_START) $(STEPPING_B_FINAL)
 	touch $@
 

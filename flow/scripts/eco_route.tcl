@@ -6,7 +6,8 @@
 # ECO_VIEWS=... ECO_REPORTS=... ECO_THREADS=... openroad -no_splash -exit eco_route.tcl
 # The repair phase also takes ECO_OUTPUT, ECO_SPEF_slow and ECO_SPEF_fast,
 # and optionally ECO_EDIT_TCL, sourced ahead of the repair. The guides
-# phase takes ECO_GUIDES, which the route phase reads when it is set. The
+# phase takes ECO_GUIDES, which the route phase reads when it is set, and
+# optionally ECO_GUIDES_TCL, sourced ahead of its global route. The
 # route phase takes ECO_OUTPUT, ECO_REROUTE and ECO_CHECKPOINT, and
 # optionally ECO_RESUME_ROUND, and ends with status 3 when it must be run
 # again (see there).
@@ -84,6 +85,11 @@ if {$phase eq "guides"} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    }
+    # An edit may give the global router the capacity of a channel that its
+    # own wires fill (ECO_GUIDES_TCL, sourced after the layer reserves).
+    if {[info exists ::env(ECO_GUIDES_TCL)] && $::env(ECO_GUIDES_TCL) ne ""} {
+        source $::env(ECO_GUIDES_TCL)
     }
     # As many congestion rounds as the route stage's (GLOBAL_ROUTE_ARGS in
     # the flow's configuration): on base5, with its 6,104 antenna diodes, 30
