@@ -576,9 +576,59 @@ repair also met base7b's electrical misses.
   1257.5 to 1366.8 um.
 
 So the stepping B sequence runs through on base7b, and on this trial the
-route of one sample net and lane 1's setup miss its targets. Sign-off was
-not run on ``b7t``, and the causes of the detour and of lane 1's loss are
-not yet read.
+route of one sample net and lane 1's setup miss its targets.
+
+*Sign-off trial on b7t.* ``signoff run signoff/echo_synth_b.toml -D
+base=base7b -D signed=base7b -D variant=b7t -j 6`` (not recorded): SIGNOFF
+FAIL with 29 checks passed, among them frozen (the clock tree kept; 49
+pin changes allowed), equiv, rtl, lvs, drc, antenna, routing, gatesim and
+the ``[[fault]]`` (the stepping B SDC at the base budgets fails), and the
+changed instances at 0.958% of the base's. Failed: slack (setup -0.573 ns
+at ss, lane 1's ``rotate_q_rows[77]`` to ``rotated_q[16]``, 10 of 16,241
+endpoints), electrical (441 slew pins at ss, worst 4.276 ns at
+``g_lane[1].u_lane/_13186_/A2``, and 31 capacitance pins, worst 533 fF at
+``g_lane[1].u_lane/place11260/X``) and record (``runs/signoff.csv`` has no
+stepping B row yet).
+
+*Cause.* The misses are lane 1's, and lane 1's far-port nets climb the
+same north gap as the bus. At y 1090 um, 239 routed wires cross the gap
+vertically on base7b (204 of them lane 1's), and 271 on b7t. The edit
+takes all of their wires off, and the guides phase plans them anew with
+the bus. In b7t's guides the 239 nets summed 218 mm, several of them
+3.5 mm long (``g_lane[1].u_lane/net12050``: 3,554 um), and
+``north_gap_1_sample_i_10`` went round by the west gap. With met2's 20%
+reserve and met4's straps, the gap offers the global router about 280
+vertical tracks, a few short of the demand.
+
+*Guides trials* on b7t's repair database, the guides phase alone (one
+thread each, build folder only):
+
++-------------------------------------+-------------+---------------+-------------------+
+| Guides phase setting                | Congestion  | Bus nets out  | 239 gap nets'     |
+|                                     | entries     | of corridor,  | guides, summed    |
+|                                     |             | gaps and band |                   |
++=====================================+=============+===============+===================+
+| b7t (met2 reserve 20%)              | 30          | 1 of 245      | 218 mm            |
++-------------------------------------+-------------+---------------+-------------------+
+| met2 region adjustment 0 over gap   | 492,        | not read      | not read          |
+|                                     | GRT-0116    |               |                   |
++-------------------------------------+-------------+---------------+-------------------+
+| met2 reserve 10%                    | 30          | 0 of 245      | 149 mm            |
++-------------------------------------+-------------+---------------+-------------------+
+| met2 reserve 0                      | 30          | 0 of 245      | 95 mm             |
++-------------------------------------+-------------+---------------+-------------------+
+
+A region adjustment only lowers the router's capacity (it scales each
+edge's capacity that is already reduced by the layer's reserve), and it
+lowers the region's first row and column of tiles by the part of a tile
+that the region covers, so it walled the gap's foot. Stepping B's guides
+phase therefore plans met2 at its whole capacity (``eco/sample_bus_guides.tcl``,
+sourced by the guides phase as ``ECO_GUIDES_TCL``, which make passes for
+stepping B only). b7t's detailed router had laid 180 met2 wires across
+the gap at y 1060 um without a marker. The bus nets here are the 49
+ports' nets and the four legs of each bit; the check of a guide allows a
+tile (6.9 um) beyond the corridor's floor, the band and the gap's sides.
+A trial of the whole sequence with this setting, ``b7u`` below, follows.
 
 8 Restart of the stage
 ======================
