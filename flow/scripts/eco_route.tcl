@@ -147,12 +147,15 @@ if {$phase eq "route"} {
     }
 
     source [file join [file dirname [info script]] route_layers.tcl]
+    # The layer reserves and tie padding of the flow's global route, for the
+    # incremental global routes of repair_markers
+    source [file join [file dirname [info script]] pre_global_route.tcl]
     # Each detailed route ends after ECO_ROUTE_END_ITER rounds (30 unless
     # set). On base7b the first route held 8 markers after 28 rounds and
     # still 3 after 52, while its last rounds, on the stubborn tiles, took
     # from 15 to over 45 minutes each (Run record: closure of the routed
-    # base, section 16). The nets of the markers left are then taken off
-    # and routed again along their guides (clear_markers).
+    # base, section 16). The cells under the markers left are then moved
+    # and their nets routed again (repair_markers).
     set end_iter 30
     if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
         set end_iter $::env(ECO_ROUTE_END_ITER)
@@ -206,25 +209,97 @@ if {$phase eq "route"} {
         return [list $count $nets]
     }
 
-    # Up to two passes: the nets of the markers are taken off and routed
-    # again. A pass that leaves as many markers as before ends the passes.
-    proc clear_markers {} {
+    # Movable standard cells under the markers of the last detailed route,
+    # each marker grown by a micron.
+    proc marker_cells {} {
+        global reports block
+        set file [open [file join $reports route_drc.rpt]]
+        set text [read $file]
+        close $file
+        set dbu [$block getDbUnitsPerMicron]
+        set boxes {}
+        foreach {match x0 y0 x1 y1} [regexp -all -inline \
+                {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            lappend boxes [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+                               [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+        }
+        if {[llength $boxes] != [regexp -all {violation type:} $text]} {
+            error "eco_route: a marker without a box in route_drc.rpt"
+        }
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] ne "PLACED"} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ni {CORE CORE_ANTENNACELL}} continue
+            set box [$inst getBBox]
+            foreach marker $boxes {
+                lassign $marker x0 y0 x1 y1
+                if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                    lappend cells $inst
+                    break
+                }
+            }
+        }
+        return $cells
+    }
+
+    # Markers that the router leaves stand where a cell's pins cannot be
+    # reached among their neighbours': on base7b four of the five after 30
+    # rounds lay on met1 among the cells at the north gap's foot, one of
+    # them a short to the supply rail, and routing the markers' nets again
+    # (the trunk's root net among them) took them to 17 and then 10 over
+    # eleven rounds (Run record: closure of the routed base, section 17). So
+    # the cells under the markers move: every other placed cell is locked,
+    # the marker cells take two sites of padding on each side and are
+    # legalised again, their nets lose their wires, the global route plans
+    # those nets anew (incremental) and the detailed route routes them. Up
+    # to two passes, while the count falls.
+    proc repair_markers {} {
         global block
         lassign [route_markers] count nets
         puts "eco_route: $count markers after detailed routing"
         set passes 0
         for {set pass 1} {$pass <= 2 && $count > 0} {incr pass} {
-            if {![llength $nets]} {
-                puts "eco_route: the markers name no signal net"
+            set cells [marker_cells]
+            if {![llength $cells]} {
+                puts "eco_route: no movable cell under the markers"
                 break
             }
-            puts "eco_route: marker pass $pass routes again [join $nets { }]"
-            foreach name $nets {
-                set wire [[$block findNet $name] getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
+            global_route -start_incremental
+            set locked {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] ne "PLACED" || $inst in $cells} continue
+                if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+            set places {}
+            foreach inst $cells {
+                dict set places [$inst getName] [$inst getLocation]
+            }
+            set instances [lmap inst $cells {sta::find_instance [$inst getName]}]
+            set_placement_padding -instances $instances -left 2 -right 2
+            detailed_placement
+            set_placement_padding -instances $instances -left 0 -right 0
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            set moved {}
+            foreach inst $cells {
+                if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+                    lappend moved "[$inst getName] [dict get $places [$inst getName]] -> [$inst getLocation]"
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                    }
                 }
             }
+            puts "eco_route: marker pass $pass moved [llength $moved] of [llength $cells] cells: [join $moved {; }]"
+            global_route -end_incremental
             run_route
             set passes $pass
             set before $count
@@ -242,7 +317,7 @@ if {$phase eq "route"} {
     proc route_round {round} {
         run_route
         write_checkpoint $round
-        if {[clear_markers]} {
+        if {[repair_markers]} {
             write_checkpoint $round
         }
     }
@@ -252,7 +327,7 @@ if {$phase eq "route"} {
         puts "eco_route: resumed after antenna round $rounds"
         if {[llength $reroute]} {
             route_round $rounds
-        } elseif {[clear_markers]} {
+        } elseif {[repair_markers]} {
             write_checkpoint $rounds
         }
     } else {
