@@ -630,6 +630,38 @@ ports' nets and the four legs of each bit; the check of a guide allows a
 tile (6.9 um) beyond the corridor's floor, the band and the gap's sides.
 A trial of the whole sequence with this setting, ``b7u`` below, follows.
 
+Run ``b7u``: the sequence again, with met2 planned at its whole capacity
+------------------------------------------------------------------------
+
+The driver of ``b7t`` ran again into the flow variant ``b7u`` (build
+folder only, six threads) at commit ``924d892``'s route phase, with
+``ECO_GUIDES_TCL`` set to ``eco/sample_bus_guides.tcl`` and b7t's timing
+phase reused (same database and constraints). The edit and repair gave the
+same counts as b7t (348 added, 202 resized, 448 moved, 436 removed; 3,140
+nets with a vertical wire in the gap lost it). The first detailed route,
+after the usual DRT-1231 restart, converged far more slowly than b7t's:
+
++--------------+---------+---------+---------+---------+---------+----------+
+| Markers      | round 1 | round 4 | round 8 | round 12| round 15| end      |
++==============+=========+=========+=========+=========+=========+==========+
+| b7t          | 20,232  | 4,063   | 852     | 147     | 68      | 0 (22    |
+|              |         |         |         |         |         | rounds,  |
+|              |         |         |         |         |         | 58 min)  |
++--------------+---------+---------+---------+---------+---------+----------+
+| b7u          | 20,342  | 6,148   | 2,477   | 577     | 315     | not seen |
+|              |         |         |         |         |         | (2.5 h   |
+|              |         |         |         |         |         | to round |
+|              |         |         |         |         |         | 15)      |
++--------------+---------+---------+---------+---------+---------+----------+
+
+Counting guide boxes that cross the gap upright: at y 1060 um b7t's
+guides put 221 on met2 and 96 on met4, b7u's 277 and 106, and the 10%
+trial's 238 and 107, against 235 met2 tracks between the macros. With its
+whole capacity planned, met2 in the gap is asked for more than the router
+can lay among the cells there. The gap is short of room for the bus and
+lane 1's far port together; the setting that the stepping B stage is to
+keep is open until ``b7u`` ends.
+
 8 Restart of the stage
 ======================
 

@@ -95,3 +95,4 @@ base7b-grt,closure RTL 442283 um2 scan chains,make route at 446c69f at seven thr
 base7b,closure RTL 442283 um2 scan chains,make route and final at 446c69f at seven threads (detailed route 33 rounds 2 h 25 min),GDS; full signoff run before the post-route ECO stage: SIGNOFF OPEN with antenna (138 nets) and electrical (671 slew and 10 capacitance pins at ss) open; clock report 3.305 ns; idle power 14.6%; densest region 79.2% (45 over),0.488,0,0.056,0,0,555940,closure.rst
 base7b_eco-1,closure RTL 442283 um2 scan chains,make eco on base7b at ac80669 (eight threads; 85 added 238 resized 162 moved; 803 nets rerouted),first detailed route of the route phase held 3 markers from round 43; stopped in round 53 after 3 h 40 min (stubborn tiles); no antenna round and no final,0.488,0.000,0.056,0,3,,closure.rst
 b7t,closure RTL 442283 um2 scan chains,make stepping-b's sequence at ac80669 through a driver on base7b's final before its ECO (seven threads; 348 added 202 resized 448 moved 436 removed; five antenna rounds 168 18 7 2 1 nets),final and GDS; timing phase in the flow constraints; pulse +3.945 sample +0.175 ns; place check fails on sample_i[10] outside the corridor; no sign-off,-0.628,-48.695,0.051,0,,,eco_route.rst
+base7b_eco-2,closure RTL 442283 um2 scan chains,make eco on base7b at 3de5262 (eight threads; detailed routes capped at 30 rounds; 85 added 238 resized 162 moved; 893 nets with fresh guides),first detailed route ended after 30 rounds with 5 markers (checkpoint 0); marker pass routing the 8 marker nets rose to 10 and was stopped; resumed at 924d892 with the marker cells moved; no antenna round and no final when recorded,0.488,0.000,0.056,0,5,,closure.rst
