@@ -62,14 +62,18 @@ stays open (*Run record: closure of the routed base*, section 15).
 **Post-route ECO stage on base7b: no result yet.** Its first run
 (`make eco VARIANT=base7b`, eight threads) repaired 306 slew, 16
 capacitance and 4 fanout violations on the extraction (85 cells added, 238
-resized, 162 moved), but the first detailed route of its route phase held
-3 markers from its 43rd round, and its stubborn-tiles rounds grew to over
-45 minutes each; it was stopped 3 h 40 min into that route, with the
-antenna rounds still ahead (*Run record: closure of the routed base*,
-section 16). The stage now writes its database after each phase and each
-detailed route and goes on from there in the next `make eco`, so that it
-can finish across sessions. Base7b's ECO output is then the signed base,
-from which stepping B, the hand-off views and release 1.0 follow.
+resized, 162 moved), but its first detailed route held 3 markers from its
+43rd round and was stopped 3 h 40 min in (*Run record: closure of the
+routed base*, section 16). The stage now writes its database after each
+phase and each detailed route and goes on from there in the next `make
+eco`, each detailed route ends after 30 rounds, and the cells under the
+markers left are moved and their nets routed again. Its second run ended
+the first route with 5 markers after 30 rounds (about 2 h), four of them
+among the cells at the north gap's foot; the cells under them moved, and
+the route that followed, in a new session on the checkpoint, was still
+converging when this status was written (section 17). Base7b's ECO
+output is then the signed base, from which stepping B, the hand-off views
+and release 1.0 follow.
 
 **Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
 OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
@@ -242,9 +246,20 @@ cured the crash on that route's database. A trial of the sequence on
 base7b's final, before its ECO (run `b7t`), routed through five antenna
 rounds with no crash and met both port budgets (pulse +3.945 ns, sample
 +0.175 ns at ss, flow constraints), but its place check failed on one
-sample net outside the corridor and lane 1 lost 0.573 ns of setup; it is a
-trial with no sign-off, so there is no stepping B figure yet (*Run record:
-post-route ECO stage*, section 7). `make signoff` now
+sample net outside the corridor and lane 1 lost 0.573 ns of setup. Its
+sign-off trial (not recorded) failed only slack and electrical, both in
+lane 1 (441 slew pins at ss, worst 4.276 ns), with the frozen check, the
+fault, equivalence, LVS and DRC passing and 0.958% of instances changed.
+The cause is the north gap: lane 1's far-port nets and the 49 bus legs
+want about as many upright tracks as the global router offers there, so
+the guides sent one bus leg and many lane 1 nets on detours of up to
+3.5 mm. The stepping B guides phase now plans met2 at its whole capacity
+(`eco/sample_bus_guides.tcl`), which keeps every bus guide in the
+corridor, gaps and band and halves the gap nets' guides; its trial run
+`b7u` converged far more slowly in detailed routing than b7t and had not
+ended when this status was written. Either way the gap is short of room
+for both, which a later floorplan must give; there is no stepping B
+figure yet (*Run record: post-route ECO stage*, section 7). `make signoff` now
 builds stepping B after the base's ECO and runs both configurations, with
 stepping B's place check and idle power among the own checks. By hand on an early
 copy of the routed base (run `b2`) the stepping B budgets were met
