@@ -70,8 +70,10 @@ eco`, each detailed route ends after 30 rounds, and the cells under the
 markers left are moved and their nets routed again. Its second run ended
 the first route with 5 markers after 30 rounds (about 2 h), four of them
 among the cells at the north gap's foot; the cells under them moved, and
-the route that followed, in a new session on the checkpoint, was still
-converging when this status was written (section 17). Base7b's ECO
+the route that followed ended with one marker. In the first antenna
+round the marker repair moved a sample register flop into the north gap,
+which the floorplan forbids, so this run's output is not to be signed off
+and the repair is to leave flops in place (section 17). Base7b's ECO
 output is then the signed base, from which stepping B, the hand-off views
 and release 1.0 follow.
 
