@@ -180,15 +180,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 
-# Antennas are repaired in post_global_route.tcl with a ratio margin. What
-# is left after detailed routing is repaired once, by the post-route ECO
-# stage after its own reroute (eco_route.tcl), which every signed layout
-# passes through: a round here costs a detailed route of its own (2.4 h for
-# five rounds on run base-2), and the ECO's reroute breaks the rules again
-# on the nets that it changes. post_detail_route.tcl still writes the
-# detailed route (5_2_route_drt.odb) and runs MAX_REPAIR_ANTENNAS_ITER_DRT
-# rounds, now none (Run record: closure of the routed base, section 11).
+# Antennas are repaired in post_global_route.tcl with a ratio margin, and
+# the electrical repair runs again after the diodes (post_global_route.tcl).
+# What is left after detailed routing is repaired by post_detail_route.tcl
+# in up to two rounds in the route stage's own session, whose detailed
+# routes go on from the routes in memory. The post-route ECO stage repeats
+# the repair after its own reroute. On run base7b, with no round here, the
+# routed base held 138 antenna nets and the ECO stage's reroute, which
+# starts from a database read back, took about 2 h (Run record: closure of
+# the routed base, sections 15 to 17).
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/post_detail_route.tcl

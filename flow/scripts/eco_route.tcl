@@ -211,6 +211,15 @@ if {$phase eq "route"} {
 
     # Movable standard cells under the markers of the last detailed route,
     # each marker grown by a micron.
+    # A cell with a pin on a clock net: a register, a gate or a tree buffer.
+    proc clock_cell {inst} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+        }
+        return 0
+    }
+
     proc marker_cells {} {
         global reports block
         set file [open [file join $reports route_drc.rpt]]
@@ -231,6 +240,13 @@ if {$phase eq "route"} {
             if {[$inst getPlacementStatus] ne "PLACED"} continue
             set master [$inst getMaster]
             if {[$master isBlock] || [$master getType] ni {CORE CORE_ANTENNACELL}} continue
+            # Registers, clock gates and the tree's cells keep their places:
+            # the floorplan places some registers by script (the sample bus
+            # register below the north gap), and the clock network compares
+            # unchanged against the base. On base7b a pass moved
+            # u_output_mixer/sample_i[14] into the gap (Run record: closure
+            # of the routed base, section 17).
+            if {[$master isSequential] || [clock_cell $inst]} continue
             set box [$inst getBBox]
             foreach marker $boxes {
                 lassign $marker x0 y0 x1 y1

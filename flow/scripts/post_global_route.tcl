@@ -38,6 +38,29 @@ for {set round 1} {$round <= 4} {incr round} {
 # The margin leaves room for the detours of detailed routing.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# Electrical repair with the diodes in place, on the global route's
+# parasitics. The repair above ran before the diodes were inserted, and on
+# run base7b 554 of the 671 pins over the slew limit at ss after extraction
+# were diode pins on long nets (Run record: closure of the routed base,
+# section 15), which the post-route ECO stage then had to repair at the
+# cost of a detailed route of 800 nets and more. The nets that this repair
+# splits are routed again and their antennas repaired once more.
+estimate_parasitics -global_routing
+puts "post_global_route: electrical repair after the antenna repair"
+repair_design_helper
+detailed_placement
+check_placement -verbose
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_after_antennas.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+puts [format "post_global_route: after the antenna repair, setup %.3f ns, hold %.3f ns" \
+          [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 write_guides $::env(RESULTS_DIR)/route.guide
