@@ -39,14 +39,19 @@ for {set round 1} {$round <= 4} {incr round} {
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Electrical repair with the diodes in place, on the global route's
-# parasitics. The repair above ran before the diodes were inserted, and on
-# run base7b 554 of the 671 pins over the slew limit at ss after extraction
+# Electrical repair with the diodes in place, on the placement estimate as
+# above. The repair above ran before the diodes were inserted, and on run
+# base7b 554 of the 671 pins over the slew limit at ss after extraction
 # were diode pins on long nets (Run record: closure of the routed base,
 # section 15), which the post-route ECO stage then had to repair at the
-# cost of a detailed route of 800 nets and more. The nets that this repair
-# splits are routed again and their antennas repaired once more.
-estimate_parasitics -global_routing
+# cost of a detailed route of 800 nets and more. On the global route's
+# parasitics this repair stopped, with EST-0104 (inconsistent parasitics
+# state) in the flow and with GRT-0029 on a buffer that it had inserted in
+# a trial session on base7c's tree-stage database; on the placement
+# estimate that session then still found 91 slew and 30 capacitance
+# violations after the diodes. The nets that it splits are
+# routed again and their antennas repaired once more.
+estimate_parasitics -placement
 puts "post_global_route: electrical repair after the antenna repair"
 repair_design_helper
 detailed_placement
