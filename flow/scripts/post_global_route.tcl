@@ -39,19 +39,32 @@ for {set round 1} {$round <= 4} {incr round} {
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
-# Electrical repair with the diodes in place, on the placement estimate as
-# above. The repair above ran before the diodes were inserted, and on run
-# base7b 554 of the 671 pins over the slew limit at ss after extraction
-# were diode pins on long nets (Run record: closure of the routed base,
-# section 15), which the post-route ECO stage then had to repair at the
-# cost of a detailed route of 800 nets and more. On the global route's
-# parasitics this repair stopped, with EST-0104 (inconsistent parasitics
-# state) in the flow and with GRT-0029 on a buffer that it had inserted in
-# a trial session on base7c's tree-stage database; on the placement
-# estimate that session then still found 91 slew and 30 capacitance
-# violations after the diodes. The nets that it splits are
-# routed again and their antennas repaired once more.
+# Electrical repair with the diodes in place, on the global route's
+# parasitics. The repair above runs on the placement estimate, which does
+# not see the routes' detours round the macros, and before the diodes: on
+# run base7b 554 of the 671 pins over the slew limit at ss after
+# extraction were diode pins on long nets, and ten SRAM outputs drove up to
+# 111 fF against their 27.56 fF limit (Run record: closure of the routed
+# base, section 15), which the post-route ECO stage then had to repair at
+# the cost of a detailed route of 800 nets and more. Repaired with the
+# global route's parasitics as the timer's source, the repair stopped with
+# EST-0104 (inconsistent parasitics state) in the flow and with GRT-0029 on
+# a buffer that it had inserted in a trial; on the placement estimate alone
+# it left 791 slew and 21 capacitance misses on the global route's
+# parasitics (run base7c's first route stage). So the global route's
+# parasitics are written as SPEF and read over the placement estimate, as
+# the post-route ECO stage reads the extraction: the nets that the repair
+# changes take the estimate, every other net keeps its route's parasitics.
+# In a trial session on base7c's tree-stage database this took the misses
+# on the global route's parasitics from 946 to 48. The nets that the repair
+# splits are routed again and their antennas repaired once more.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+set grt_spef [file join $::env(RESULTS_DIR) 5_1_grt_estimate.spef]
+estimate_parasitics -global_routing -spef_file $grt_spef
 estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
+}
 puts "post_global_route: electrical repair after the antenna repair"
 repair_design_helper
 detailed_placement
