@@ -73,8 +73,23 @@ among the cells at the north gap's foot; the cells under them moved, and
 the route that followed ended with one marker. In the first antenna
 round the marker repair moved a sample register flop into the north gap,
 which the floorplan forbids, so this run's output is not to be signed off
-and the repair is to leave flops in place (section 17). Base7b's ECO
-output is then the signed base, from which stepping B, the hand-off views
+and the repair is to leave flops in place (section 17); it now leaves
+registers, clock gates and the tree's cells in place. The build folder of
+these runs was then lost with its machine, and base7b's ECO run has no
+result.
+
+**Run `base7c`: the route stage repairs after the diodes.** The route
+stage now repairs slew, capacitance and fanout a second time after the
+antenna diodes, on the global route's parasitics read as SPEF, routes
+globally and repairs antennas again, and gives detailed routing up to two
+antenna rounds in its own session, so that the post-route ECO stage
+starts from fewer misses (section 18). On base7c's last global route 289
+slew, 16 capacitance and 2 fanout pins stay over their limits, against
+791, 21 and 1 with that repair on the placement estimate alone; setup is
+-0.255 ns and hold -0.015 ns there in the flow's constraints, left to the
+ECO stage. Its detailed route was running when this was written; its
+final, its ECO stage and a sign-off run are the next results, and the
+ECO stage's output is the base from which stepping B, the hand-off views
 and release 1.0 follow.
 
 **Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
