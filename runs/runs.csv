@@ -97,3 +97,4 @@ base7b_eco-1,closure RTL 442283 um2 scan chains,make eco on base7b at ac80669 (e
 b7t,closure RTL 442283 um2 scan chains,make stepping-b's sequence at ac80669 through a driver on base7b's final before its ECO (seven threads; 348 added 202 resized 448 moved 436 removed; five antenna rounds 168 18 7 2 1 nets),final and GDS; timing phase in the flow constraints; pulse +3.945 sample +0.175 ns; place check fails on sample_i[10] outside the corridor; no sign-off,-0.628,-48.695,0.051,0,,,eco_route.rst
 base7b_eco-2,closure RTL 442283 um2 scan chains,make eco on base7b at 3de5262 (eight threads; detailed routes capped at 30 rounds; 85 added 238 resized 162 moved; 893 nets with fresh guides),first detailed route ended after 30 rounds with 5 markers (checkpoint 0); marker pass routing the 8 marker nets rose to 10 and was stopped; resumed at 924d892 with the marker cells moved; no antenna round and no final when recorded,0.488,0.000,0.056,0,5,,closure.rst
 base7c-grt,closure RTL 442283 um2 scan chains,make final at e65ff52 at twelve threads (stages to the tree 28 min); electrical repair after the diodes on the global route parasitics read as SPEF (431 slew 57 cap 4 fanout found; 357 resized 96 buffers); second antenna repair 2001 diodes 15 nets left,global route after repair and antennas in the flow constraints; 289 slew 16 cap 2 fanout pins over on the global route parasitics (791 21 1 with the repair on the placement estimate alone),-0.255,,-0.015,0,,,closure.rst
+base7c,closure RTL 442283 um2 scan chains,make final at 090135f (flow of e65ff52) at twelve threads on an empty folder (synthesis to GDS 3 h 10 min; detailed route 1 h 37 min to no marker; two antenna rounds 374 and 89 diodes),GDS; signoff run before the post-route ECO stage (not recorded): SIGNOFF FAIL on hold -0.017 ns at ff (2 endpoints) with antenna (5 nets) and electrical (145 slew and 7 capacitance pins at ss) open; densest region 82.3% (51 over),0.254,0,-0.017,0,0,565160,closure.rst

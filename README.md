@@ -87,10 +87,18 @@ starts from fewer misses (section 18). On base7c's last global route 289
 slew, 16 capacitance and 2 fanout pins stay over their limits, against
 791, 21 and 1 with that repair on the placement estimate alone; setup is
 -0.255 ns and hold -0.015 ns there in the flow's constraints, left to the
-ECO stage. Its detailed route was running when this was written; its
-final, its ECO stage and a sign-off run are the next results, and the
-ECO stage's output is the base from which stepping B, the hand-off views
-and release 1.0 follow.
+ECO stage. Rebuilt from an empty folder at twelve threads, base7c took
+3 h 10 min from synthesis to GDS; its detailed route reached no marker in
+1 h 37 min and its two antenna rounds took the antenna nets from 125 to 5
+(section 19). `signoff run signoff/echo_synth.toml -D variant=base7c`
+(not recorded) ends **SIGNOFF FAIL**: setup +0.254 ns at ss extracted,
+hold -0.017 ns at ff on 2 endpoints, and antenna (5 nets) and electrical
+(145 slew and 7 capacitance pins at ss, against base7b's 138 nets and 671
+and 10 pins) open; the other 27 checks pass. The post-route ECO stage on
+base7c changes 60 cells added, 85 resized and 67 moved and reroutes 355
+nets (base7b: 893); it was routing when this was written, and its output
+is the base from which a recorded sign-off, stepping B, the hand-off
+views and release 1.0 follow.
 
 **Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
 OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
