@@ -13,9 +13,9 @@ The picture is the routed layout of the closure configuration (run
 `base7b`, before the post-route ECO stage), drawn by
 `flow/scripts/layout_image.tcl`: seven SRAMs round the logic band, the
 target table upright in the west column, and the south channel, which
-carries the clock's trunk, free of cells. The global route's congestion of
-the same run is in `doc/images/congestion.png` (`make congestion-image
-VARIANT=base7b`).
+carries the clock's trunk, free of cells. The congestion of run
+`base7c`'s last global route, after its second antenna repair, is in
+`doc/images/congestion.png` (`make congestion-image VARIANT=base7c`).
 The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
