@@ -7,10 +7,11 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Routed layout of run base7b](doc/images/routed.png)
+![Routed layout of run base7c_eco](doc/images/routed.png)
 
 The picture is the routed layout of the closure configuration (run
-`base7b`, before the post-route ECO stage), drawn by
+`base7c_eco`, the post-route ECO stage's output on base7c), drawn by
+`make layout-image VARIANT=base7c` with
 `flow/scripts/layout_image.tcl`: seven SRAMs round the logic band, the
 target table upright in the west column, and the south channel, which
 carries the clock's trunk, free of cells. The congestion of run
@@ -32,7 +33,23 @@ floorplan with the clock pin on the south edge, made global routing end
 with no overflow and antenna repair part of the flow, and keeps the south
 channel free of cells.
 
-**Recorded base, run `base7b`** (commit 446c69f's flow, seven threads). The
+**Recorded base, run `base7c_eco`** (`make final VARIANT=base7c
+THREADS=12` and `make eco VARIANT=base7c` from commit 090135f; the record
+of the closure of the routed base, sections 19 and 20). The full `signoff
+run signoff/echo_synth.toml -D variant=base7c_eco --record` ends
+**SIGNOFF OPEN** with every check but electrical passing: slack in both
+modes at every corner (setup +0.340 ns at ss, hold +0.054 ns at ff,
+extracted), antennas clean, routing, DRC, LVS, IR drop, power, clocks,
+equivalence, gate-level simulation, bench, coverage and mutants. Electrical
+stays open in `signoff/pending`: 4 slew pins over 1 ns at ss (worst
+1.042 ns on an SRAM data input) and 2 SRAM data outputs over the 27.56 fF
+that the SDC gives macro pins (132.1 and 85.7 fF). The own clock report
+gives 3.336 ns of insertion at ss and the idle-power script is given
+below; the densest 100 um region stands at 83.1% (51 over 65%), a listed
+miss. The worst paths at ss and ff are `runs/signed_paths.txt`. Stepping
+B, the hand-off views and release 1.0 have not yet been run on this base.
+
+**Earlier base, run `base7b`** (commit 446c69f's flow, seven threads). The
 channel between `u_sincos_b` and `u_template_b`, which carries the clock's
 trunk, now takes a 1% soft placement blockage like the strips behind the
 macros. On run `base5` it held 1,762 target-state cells, 222 nets crossed
@@ -41,8 +58,8 @@ the macros; on base7b's placement 18 nets cross it (a trial at 30% left
 258). The route stage repaired setup at global routing to +0.127 ns
 (base5: -2.117 ns), and detailed routing reached no marker in 33 rounds.
 The full `signoff run signoff/echo_synth.toml -D variant=base7b --record`,
-before the post-route ECO stage, ends **SIGNOFF OPEN** (27 checks pass;
-its figures are `runs/signoff.csv`). Setup is +0.488 ns at ss
+before the post-route ECO stage, ended **SIGNOFF OPEN** (27 checks pass;
+its record was replaced by base7c_eco's). Setup is +0.488 ns at ss
 and hold +0.056 ns at ff, extracted; routing, DRC, LVS, IR drop, power,
 the clocks check, equivalence, gate-level simulation, bench, coverage and
 mutants pass. Two checks stand open in `signoff/pending`, both left to the
@@ -96,9 +113,8 @@ hold -0.017 ns at ff on 2 endpoints, and antenna (5 nets) and electrical
 (145 slew and 7 capacitance pins at ss, against base7b's 138 nets and 671
 and 10 pins) open; the other 27 checks pass. The post-route ECO stage on
 base7c changes 60 cells added, 85 resized and 67 moved and reroutes 355
-nets (base7b: 893); it was routing when this was written, and its output
-is the base from which a recorded sign-off, stepping B, the hand-off
-views and release 1.0 follow.
+nets (base7b: 893), and its output is run `base7c_eco` above, the base
+from which stepping B, the hand-off views and release 1.0 follow.
 
 **Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
 OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
@@ -129,9 +145,9 @@ parasitics estimated from placement, not extracted ones.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.488 ns extracted, before the post-route ECO stage (base5: -2.527 ns) | `base7b` |
-| Hold at ff_n40C_1v95 | 0 ns | WNS +0.056 ns extracted | `base7b` |
-| Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.305 ns extracted (clock report by hand on sign-off's SPEF; base5: 3.815 ns) | `base7b` |
+| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.340 ns extracted, after the post-route ECO stage (base7c before it: +0.254 ns; base7b: +0.488 ns) | `base7c_eco` |
+| Hold at ff_n40C_1v95 | 0 ns | WNS +0.054 ns extracted (base7c before the ECO stage: -0.017 ns on 2 endpoints) | `base7c_eco` |
+| Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.336 ns extracted (clock report by hand on sign-off's SPEF, each corner its own; base7b: 3.305 ns) | `base7c_eco` |
 | Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.418 ns at ss / 136 ps, extracted (`signoff` clocks check) | `base7b` |
 | Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.66 of 38.73 mW; base5: 15.1%) | `base7b` |
 | Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
@@ -142,11 +158,11 @@ parasitics estimated from placement, not extracted ones.
 | Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (29 of 30 with the extra bench); survivors 4 and 22 proven equivalent (`make proofs`) | `make check` |
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
-| Region density | below 65% | 79.2% densest 100 um region on the routed layout, 45 over (utilization script by hand); 72.2% at placement, 23 over | `base7b` |
-| Global route | no overflow | none after the tree, none after repair | `base7b` |
-| Detailed route | no violation | none after 33 rounds (`signoff` routing check passes) | `base7b` |
-| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); 138 antenna nets, left to the ECO stage; IR drop 0.106% on vccd1 (static) | `base7b` |
-| Slew and capacitance | no miss | 671 slew (554 on antenna diodes) and 10 capacitance misses at ss, extracted, before the ECO stage | `base7b` |
+| Region density | below 65% | 83.1% densest 100 um region on the routed layout, 51 over (utilization script by hand); base7b 79.2%, 45 over; 72.2% at placement, 23 over | `base7c_eco` |
+| Global route | no overflow | none after the tree, none after either repair | `base7c` |
+| Detailed route | no violation | none: route stage 1 h 37 min to no marker, ECO stage's reroute to no marker (`signoff` routing check passes) | `base7c_eco` |
+| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); no antenna net (base7b: 138); IR drop passes (static) | `base7c_eco` |
+| Slew and capacitance | no miss | 4 slew pins at ss (worst 1.042 ns) and 2 capacitance pins (SRAM data outputs, 132.1 and 85.7 fF against 27.56 fF), extracted; base7b 671 and 10 | `base7c_eco` |
 
 ## Cells by unit
 
