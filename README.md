@@ -44,8 +44,8 @@ equivalence, gate-level simulation, bench, coverage and mutants. Electrical
 stays open in `signoff/pending`: 4 slew pins over 1 ns at ss (worst
 1.042 ns on an SRAM data input) and 2 SRAM data outputs over the 27.56 fF
 that the SDC gives macro pins (132.1 and 85.7 fF). The own clock report
-gives 3.336 ns of insertion at ss and the idle-power script is given
-below; the densest 100 um region stands at 83.1% (51 over 65%), a listed
+gives 3.336 ns of insertion at ss and the idle-power script 14.6% (limit
+15%), both by hand on sign-off's extraction; the densest 100 um region stands at 83.1% (51 over 65%), a listed
 miss. The worst paths at ss and ff are `runs/signed_paths.txt`. Stepping
 B, the hand-off views and release 1.0 have not yet been run on this base.
 
@@ -148,8 +148,8 @@ parasitics estimated from placement, not extracted ones.
 | Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.340 ns extracted, after the post-route ECO stage (base7c before it: +0.254 ns; base7b: +0.488 ns) | `base7c_eco` |
 | Hold at ff_n40C_1v95 | 0 ns | WNS +0.054 ns extracted (base7c before the ECO stage: -0.017 ns on 2 endpoints) | `base7c_eco` |
 | Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.336 ns extracted (clock report by hand on sign-off's SPEF, each corner its own; base7b: 3.305 ns) | `base7c_eco` |
-| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.418 ns at ss / 136 ps, extracted (`signoff` clocks check) | `base7b` |
-| Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.66 of 38.73 mW; base5: 15.1%) | `base7b` |
+| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.487 ns at ss / 134 ps, extracted (`signoff` clocks check) | `base7c_eco` |
+| Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.70 of 38.93 mW; base7b: 14.6%) | `base7c_eco` |
 | Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
 | Largest walk, 32 targets | at most 96 cycles | 77 cycles | bench, all runs |
