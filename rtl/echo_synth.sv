@@ -411,6 +411,7 @@ module echo_synth #(
     .test_mode        (test_mode),
     .armed            (armed),
     .sample_time      (sample_time),
+    .append_pending   (append_valid),
     .head_load_valid  (head_load_valid),
     .head_load_target (head_load_target),
     .head_load_due    (head_load_due),

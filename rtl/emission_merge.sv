@@ -9,6 +9,8 @@ module emission_merge #(
   input  logic             armed,
   input  logic [31:0]      sample_time,
 
+  input  logic             append_pending,
+
   input  logic             head_load_valid,
   input  logic [4:0]       head_load_target,
   input  logic [31:0]      head_load_due,
@@ -45,6 +47,8 @@ module emission_merge #(
   logic [HEADS-1:0]  head_eligible;
   logic [HEADS-1:0]  head_winner;
   logic [HEADS-1:0]  head_stale;
+  logic [HEADS-1:0]  head_pickable;
+  logic [HEADS-1:0]  popping;
   logic [PAIRS-1:0]  pair_order;
 
   logic              select_slot;
@@ -72,6 +76,7 @@ module emission_merge #(
   logic              stale_busy;
 
   logic              pop_valid_q;
+  logic              pop_taken;
   logic              pop_launch_q;
   logic [4:0]        pop_target_q;
   logic              pop_busy_q;
@@ -84,9 +89,10 @@ module emission_merge #(
   // Selection slot and window edge
   // ===========================================================================
 
-  // Selections are made in alternate cycles and each pop follows in the next
-  // cycle, so the queue memories serve at most one pop in two cycles and an
-  // append never waits more than one cycle.
+  // Selections are made in alternate cycles and a launch's pop follows in the
+  // next cycle, so launches read the queue memories in at most one cycle in
+  // two. An expired head's pop takes any other cycle and gives way to a
+  // waiting append, so an append never waits more than one cycle.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_slot <= 1'b0;
@@ -150,6 +156,10 @@ module emission_merge #(
   assign head_eligible = head_ready & head_window & ~head_expired;
   assign head_stale    = head_ready & head_expired;
 
+  // The head that this cycle's pop clears is not picked again.
+  assign popping       = pop_taken ? (32'd1 << pop_target_q) : '0;
+  assign head_pickable = head_stale & ~popping;
+
   // Each head wins when no other eligible head is due before it. The order
   // matrix keeps only i < j, and the lower half is its complement.
   always_comb begin
@@ -177,7 +187,7 @@ module emission_merge #(
   always_comb begin
     stale_index = '0;
     for (int k = HEADS - 1; k >= 0; k--) begin
-      if (head_stale[k]) begin
+      if (head_pickable[k]) begin
         stale_index = 5'(k);
       end
     end
@@ -185,7 +195,10 @@ module emission_merge #(
 
   assign stale_busy  = head_busy[stale_index];
   assign launch_pick = armed && select_slot && |lane_free && |head_eligible;
-  assign expire_pick = armed && select_slot && !launch_pick && |head_stale;
+  // An expired head is picked in any cycle that does not pick a launch, so
+  // launches take the pops after selection cycles and expired heads the
+  // others.
+  assign expire_pick = armed && !launch_pick && |head_pickable;
 
   // A head that reaches its last start cycle is judged against the lanes as
   // they will stand after this cycle's grant.
@@ -228,13 +241,17 @@ module emission_merge #(
     end
   end
 
+  // An expired head's pop gives way to an append that is waiting, which then
+  // never waits more than one cycle; the head is picked again.
+  assign pop_taken = pop_valid_q && (pop_launch_q || !append_pending);
+
   always_ff @(posedge core_clk) begin
     if (pop_launch_q) begin
       launch_due_q <= head_due[pop_target_q];
     end
   end
 
-  assign pop_valid    = armed && pop_valid_q;
+  assign pop_valid    = armed && pop_taken;
   assign pop_launch   = armed && pop_launch_q;
   assign pop_target   = pop_target_q;
   assign launch_valid = armed ? launch_stage2 : '0;
@@ -299,7 +316,7 @@ module emission_merge #(
         count   <= '0;
       end else if (!armed) begin
         ready <= 1'b0;
-      end else if (pop_valid_q && pop_target_q == 5'(k)) begin
+      end else if (pop_taken && pop_target_q == 5'(k)) begin
         ready <= 1'b0;
       end else if (new_valid && new_select[k]) begin
         ready   <= 1'b1;

@@ -36,6 +36,9 @@ module ring_cdc (
   logic acknowledge_toggle;
   logic acknowledge_seen;
   logic ring_running;
+  logic [1:0] ring_reset_held;
+  logic [1:0] core_started;
+  logic       core_release;
 
   // ===========================================================================
   // Ring side
@@ -49,19 +52,29 @@ module ring_cdc (
   );
 
   // Core reset as seen by the ring
+  // The synchronizer has no reset of its own, so a ring reset does not make
+  // the core look reset and clear the request toggle early.
   sync_cell #(
     .STAGES (2)
   ) u_core_reset_sync (
     .clk   (ring_clk),
-    .rst_n (ring_sync_rst_n),
+    .rst_n (1'b1),
     .clear (1'b0),
     .d     (core_rst_n),
     .q     (core_running)
   );
 
+  // Ring edges for which the ring reset has been held
+  always_ff @(posedge ring_clk) begin
+    ring_reset_held <= {ring_reset_held[0], ~ring_sync_rst_n};
+  end
+
   // Request toggle
-  always_ff @(posedge ring_clk or negedge ring_sync_rst_n) begin
-    if (!ring_sync_rst_n) begin
+  // A ring reset clears the toggle at its third edge, at least 80 ns after
+  // it falls, when the core has long since cleared its half and masked the
+  // request, so the core never sees the toggle fall first.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset_held[1]) begin
       request_toggle <= 1'b0;
     end else if (!core_running) begin
       request_toggle <= 1'b0;
@@ -101,11 +114,13 @@ module ring_cdc (
   // ===========================================================================
 
   // Ring reset as seen by the core
+  // The synchronizer has no reset of its own, so a core reset does not make
+  // the ring look reset and clear the acknowledge toggle early.
   sync_cell #(
     .STAGES (2)
   ) u_ring_reset_sync (
     .clk   (core_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .clear (1'b0),
     .d     (ring_rst_n),
     .q     (ring_running)
@@ -122,20 +137,34 @@ module ring_cdc (
     .q     (request_seen)
   );
 
-  // Acknowledge toggle
-  // The toggle copies the request rather than inverting itself, so a
-  // completion that arrives after a clear cannot open a new transfer.
+  // First two cycles after the core reset
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      acknowledge_toggle <= 1'b0;
-    end else if (!ring_running) begin
+      core_started <= 2'b00;
+    end else begin
+      core_started <= {core_started[0], 1'b1};
+    end
+  end
+
+  assign core_release = core_started[0] & ~core_started[1];
+
+  // Acknowledge toggle
+  // The toggle copies the request rather than inverting itself, so a
+  // completion that arrives after a clear cannot open a new transfer. A core
+  // reset holds it and clears it in the second cycle after the reset ends,
+  // when the ring has long since seen the reset, cleared the request toggle
+  // and stopped listening, so the ring never sees the toggle fall first.
+  always_ff @(posedge core_clk) begin
+    if (core_release || !ring_running) begin
       acknowledge_toggle <= 1'b0;
     end else if (xfer_done) begin
       acknowledge_toggle <= request_seen;
     end
   end
 
-  assign xfer_valid = request_seen ^ acknowledge_toggle;
+  // No transfer starts while the ring is seen in reset or before the
+  // acknowledge toggle has been cleared after a core reset.
+  assign xfer_valid = core_started[1] & ring_running & (request_seen ^ acknowledge_toggle);
 
   // Read data
   always_ff @(posedge core_clk) begin

@@ -60,12 +60,15 @@ module ring_node (
   // ===========================================================================
 
   logic        read_posted;
+  logic        read_complete;
   logic [15:0] read_address;
   logic        read_ready;
   logic        read_done;
   logic [1:0]  status;
 
-  assign read_ready = read_posted & ~in_flight & (read_address == stage[1].data);
+  // The posted read has completed once nothing is in flight after its post,
+  // and stays complete while later transfers are in flight.
+  assign read_ready = read_posted & (read_complete | ~in_flight) & (read_address == stage[1].data);
 
   always_comb begin
     status     = STATUS_RETRY;
@@ -98,6 +101,20 @@ module ring_node (
       read_posted <= 1'b0;
     end else if (post_valid && post_read) begin
       read_posted <= 1'b1;
+    end
+  end
+
+  // A transfer posted after the read waits for the read to complete, so
+  // the first cycle with nothing in flight after the post marks it complete.
+  always_ff @(posedge ring_clk or negedge ring_sync_rst_n) begin
+    if (!ring_sync_rst_n) begin
+      read_complete <= 1'b0;
+    end else if (!core_running) begin
+      read_complete <= 1'b0;
+    end else if (post_valid && post_read) begin
+      read_complete <= 1'b0;
+    end else if (read_posted && !in_flight) begin
+      read_complete <= 1'b1;
     end
   end
 
