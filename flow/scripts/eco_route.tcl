@@ -620,9 +620,59 @@ report_worst_slack -min -digits 3
 # Repair
 # -----------------------------------------------------------------------------
 
+# SRAM data outputs over their capacitance limit. Neither the route stage's
+# repair nor repair_design here buffers a macro's output at its pin: on run
+# base7c_eco two SRAM outputs stayed at 132.1 and 85.7 fF against the
+# views' 27.56 fF (Run record: closure of the routed base, section 20). A
+# buffer is put at each such pin and drives the net's loads; the
+# legalization below moves it off the macro's edge, and repair_design sizes
+# it. Both nets then take the estimate, since the extraction names a pin
+# that the old net no longer has.
+proc capacitance_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*$} $line] || [regexp {^max capacitance$} $line]
+            || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            error "eco_route: capacitance report line not understood: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+set sram_outputs {}
+foreach pin_name [capacitance_violators] {
+    if {[regexp {/u_macro/dout[01]\[[0-9]+\]$} $pin_name]} {
+        lappend sram_outputs $pin_name
+    }
+}
+foreach pin_name $sram_outputs {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        error "eco_route: SRAM output $pin_name not found in the database"
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "eco_route: SRAM output $pin_name has no pin shape"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name eco_sram_output \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
+    puts "eco_route: buffer at $pin_name"
+}
+puts "eco_route: [llength $sram_outputs] SRAM outputs over their capacitance limit buffered at the pin"
+
 # The changed nets are timed on placement estimates, which fall short of
 # the extraction at the slow corner, so slew and capacitance keep a margin.
-repair_design -slew_margin 20 -cap_margin 20
+# The slew margin is 30%: with 20%, four pins of run base7c_eco ended up
+# to 4.2% over the limit after the stage's reroute and antenna rounds,
+# which come after the repair and add wire and diodes to its nets.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
