@@ -20,8 +20,8 @@ flow run that covers it. Runs named here are in the testbench or under
 | ID   | Failing case                      | Severity | Fix                                | Covered by                    |
 +======+===================================+==========+====================================+===============================+
 | R1   | Two heads due at T: the late one  | Serious  | Expired heads are masked from the  | Bench ``collide``,            |
-|      | wins the next decision and every  |          | selection and popped on their own  | ``exhaust``                   |
-|      | head behind it is judged late     |          | path                               |                               |
+|      | wins the next decision and every  |          | selection and popped in every      | ``exhaust``, ``disarm``       |
+|      | head behind it is judged late     |          | cycle that picks no launch         |                               |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | R2   | An 8-head tournament of 32-bit    | Serious  | Order matrix written by a          | ``emission_merge`` timed      |
 |      | compares needs 13.5 to 13.9 ns    |          | comparator bank outside the loop;  | alone at ss (+5.83 ns);       |
@@ -66,9 +66,10 @@ flow run that covers it. Runs named here are in the testbench or under
 |      | so echoes play 12 ms late         |          |                                    |                               |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | S2   | A foreign reset clears handshake  | Serious  | Foreign resets act synchronously;  | Bench ``core_reset``,         |
-|      | flops asynchronously inside the   |          | payload unreset; toggles one stage | ``ring_reset``; crossings     |
-|      | setup window of a table write     |          | slower than the reset; minimum     | check (open)                  |
-|      |                                   |          | reset 200 ns                       |                               |
+|      | flops asynchronously inside the   |          | payload unreset; each reset        | ``ring_reset``, extra bench   |
+|      | setup window of a table write     |          | changes its own toggle only after  | ``reset_order_tb``;           |
+|      |                                   |          | the other domain has masked it;    | crossings check               |
+|      |                                   |          | minimum reset 200 ns               |                               |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | S3   | Two echoes due on one sample: one | Serious  | Heads selected from 16 cycles      | Bench ``collide``,            |
 |      | launches, the other expires and   |          | ahead; each lane starts on its own | ``workload``                  |

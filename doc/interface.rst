@@ -287,7 +287,8 @@ event uses an old table word or phase.
 -------------
 
 Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
-Counters saturate at 0xFFFF and are cleared by any write to them.
+Counters saturate at 0xFFFF and are cleared by any write to them. An event
+in the cycle of the clearing write is counted after the clear.
 
 +--------+-----------------+------+-------------+-----------------------------------------------+
 | Addr   | Name            | Type | Reset       | Fields                                        |
@@ -305,10 +306,12 @@ Counters saturate at 0xFFFF and are cleared by any write to them.
 | 0x0004 | TARGET_ENABLE   | rw   | 0           | [31:0] one enable per target                  |
 +--------+-----------------+------+-------------+-----------------------------------------------+
 | 0x0005 | QUEUE_FULL      | w1c  | 0           | [31:0] an append found the target's queue     |
-|        |                 |      |             | full; write 1 to clear                        |
+|        |                 |      |             | full; write 1 to clear; a set in the cycle    |
+|        |                 |      |             | of a clearing write wins                      |
 +--------+-----------------+------+-------------+-----------------------------------------------+
 | 0x0006 | WALK_MAX        | ro   | 0           | [7:0] longest walk since the last write, in   |
-|        |                 |      |             | cycles; any write clears it                   |
+|        |                 |      |             | cycles; any write clears it; a walk that      |
+|        |                 |      |             | ends in the cycle of the write is recorded    |
 +--------+-----------------+------+-------------+-----------------------------------------------+
 | 0x0008 | PULSE_DROPS     | cnt  | 0           | [15:0] pulse events dropped (section 3.1)     |
 +--------+-----------------+------+-------------+-----------------------------------------------+
@@ -347,7 +350,8 @@ The memory windows are listed below. Memory contents are not reset.
 +-----------------+----------------+-------------------------------------------------------------+
 | 0x1080 + w      | Target table   | Phase code: [15:0] code 2w, [31:16] code 2w + 1             |
 +-----------------+----------------+-------------------------------------------------------------+
-| 0x2000 + k      | Template       | [23:12] I, [11:0] Q of template sample k, two's complement  |
+| 0x2000 + k      | Template       | [23:12] I, [11:0] Q of template sample k, two's complement; |
+|                 |                | bits 31:24 are stored and read back, not used               |
 +-----------------+----------------+-------------------------------------------------------------+
 | 0x3000 + p      | Oscillator     | [31:16] cosine, [15:0] sine of phase p x 2 pi / 256, Q1.15  |
 +-----------------+----------------+-------------------------------------------------------------+
@@ -414,6 +418,9 @@ accumulators, frequencies, tables and counters keep their values. A walk cut
 by a disarm has advanced the phase accumulators of the targets it had
 already reached.
 
+In the port cycle of a write to ``CONTROL``, a pulse event is ignored and a
+time base load is judged by the state before the write.
+
 9 Ordering where requests meet
 ==============================
 
@@ -436,14 +443,16 @@ address or resource. Each has a testbench run (specification, section 8).
 | Ring template or oscillator access  | Refused (section 6.3). Lanes own every read port then.   |
 | while armed or a lane is busy       |                                                          |
 +-------------------------------------+----------------------------------------------------------+
-| Append and pop on one queue in one  | Both take effect. An append to a queue that the same     |
-| cycle                               | cycle's pop empties loads the new head.                  |
+| Append and pop on one queue in one  | Never in one cycle: a launch's pop goes first and the    |
+| cycle                               | append waits; an expired head's pop waits for the        |
+|                                     | append. An append to an empty queue loads the new head.  |
 +-------------------------------------+----------------------------------------------------------+
 | Append to a full queue              | Discarded; ``QUEUE_FULL[t]`` is set. Queued entries are  |
 |                                     | unchanged.                                               |
 +-------------------------------------+----------------------------------------------------------+
-| Refill read, append and launch read | The launch read has priority on the info memory, the     |
-| on the queue memories               | refill read on the due-time memory; the updater waits.   |
+| Refill read, append and launch read | A launch's pop (its info read and refill read) has       |
+| on the queue memories               | priority and the updater waits. An append has priority   |
+|                                     | over an expired head's pop, which is made later.         |
 +-------------------------------------+----------------------------------------------------------+
 | Two or more echoes due on the same  | All start at their due time while lanes are free, each   |
 | sample, or on adjacent samples      | at latency ``L``. Lanes are assigned in due-time order,  |
@@ -469,5 +478,6 @@ An echo is *on time* if it can still be given to a lane and reach its first
 template read at its due time. The merge considers a head from 16 cycles
 before its due time; it is late once fewer than 6 cycles remain. An echo
 whose due time is at least 128 samples after the port cycle of its pulse
-event plays if a lane is free and its queue was not full. An echo whose due
+event, plus 96 for each earlier event still queued or walked in that cycle,
+plays if a lane is free and its queue was not full. An echo whose due
 time is not after that port cycle is always late.

@@ -105,15 +105,16 @@ queue entry, computed as follows (all sums modulo the field width).
 | gain            | ``gain[t]``                                        | 16    |
 +-----------------+----------------------------------------------------+-------+
 
-After the append, ``phase[t]`` becomes ``phase[t] + step[t]``. Disabled
+After the append, ``phase[t]`` becomes ``phase[t] + step[t]``. The
+accumulator advances also when the append is discarded. Disabled
 targets are skipped from the enable flops and cost no table access. The
 phase code index follows the pulse number, so at the 16-bit wrap from 65535
 to 0 the code restarts at index 0 unless the code length divides 65536.
 
 A walk of 32 targets takes two cycles a target plus the division and the
 code read, about 80 cycles, and must end within 96 cycles. An append waits
-while the queue memories serve a launch or refill read, which costs at most
-one cycle in two.
+only while the queue memories serve a launch's pop, which comes at most one
+cycle in two; an expired head's pop gives way to it (section 3.4).
 
 3.3 Queues
 ----------
@@ -122,7 +123,9 @@ Each target has a queue of 16 entries at word ``{t, slot}`` of both queue
 memories (due time in ``u_queue_due``, start phase and gain in
 ``u_queue_info``). Head pointers, counts and full flags are flops. An append
 to a full queue is discarded and sets ``QUEUE_FULL[t]``. Sixteen entries hold
-every echo of a target whose delay is below 16 pulse intervals.
+every echo of a target whose delay is below 16 pulse intervals. A queue plays
+in append order, so an entry due before the one ahead of it is dropped as
+late.
 
 3.4 Emission merge
 ------------------
@@ -165,11 +168,20 @@ therefore always take a new echo that is due at least eight samples after
 that last sample. Seven samples are enough only when its first free cycle is
 a selection cycle.
 
-An expired head never wins. It is popped on its own path and counted in
-``BUSY_DROPS`` if every lane was busy or reserved in the cycle it expired,
-and in ``LATE_DROPS`` otherwise. A head that is loaded already expired (an
-entry appended after its last start cycle) is counted in ``LATE_DROPS``
-whatever the lanes are doing. Comparisons are modular and valid because every
+An expired head never wins. In every cycle that picks no launch, the
+expired head of the lowest target is picked, and it is popped in the next
+cycle unless an append is waiting then; it then gives way and is picked
+again. Launches thus take the pops that follow selection cycles and expired
+heads the others, whatever the launches do. Where several heads expire in
+one cycle, one is popped in each cycle that no launch or append takes, the
+lowest target first, so that head loads stay at one a cycle. Its queue's
+next entry is a head four cycles after the pick, as after a launch. An
+expired head is counted when it is popped: in ``BUSY_DROPS`` if every lane
+was busy or reserved, after that cycle's grant, in its last start cycle
+(``d`` = 6), and in ``LATE_DROPS`` otherwise. A head that is loaded already
+expired (an entry appended after its last start cycle) is counted in
+``LATE_DROPS`` whatever the lanes are doing. A disarm clears an expired head
+that has not yet been popped without counting it. Comparisons are modular and valid because every
 pending due time lies within 2\ :sup:`31` samples of the counter: delays are
 below 2\ :sup:`24`, ``pulse_time`` lies within 2\ :sup:`24` of the counter,
 and disarming clears every queue.
@@ -372,9 +384,9 @@ cannot reset the block.
 
 A reset is never applied asynchronously to the other domain. Each raw reset
 is also carried into the other domain through a plain two-stage
-synchronizer, so that its assertion and its release both arrive on that
-domain's clock edge, and there it clears the domain's half of the handshake
-synchronously. The ring node answers REFUSED while the core is in reset as
+synchronizer, which that domain's own reset does not clear, so that its
+assertion and its release both arrive on that domain's clock edge, and there
+it clears the domain's half of the handshake synchronously. The ring node answers REFUSED while the core is in reset as
 seen in the ring domain.
 
 5.3 Mailbox crossing
@@ -384,17 +396,38 @@ A transfer crosses from the ring to the core as a held mailbox (address, data,
 read flag) with a request toggle, and returns as held read data with an
 acknowledge toggle. The payloads have no reset and are loaded only while no
 transfer is in flight, so they are stable whenever the other side samples
-them. The toggles pass through three-stage synchronizers, one stage more than
-the foreign reset's synchronizer, and the synchronous clear has priority. A
-toggle change caused by a reset therefore never arrives before the reset
-itself, and a reset can neither replay nor invent a transfer. A transfer that
-the core has already carried out stands; one that it has not carried out when
-the clear arrives is dropped whole.
+them. The toggles pass through three-stage synchronizers, and the synchronous
+clear has priority. A reset changes its own domain's toggle only after the
+other domain has cleared its half and stopped listening, by a margin that
+does not rest on stage counts:
+
+* A ring reset clears the request toggle at its third ``ring_clk`` edge, at
+  least 80 ns after it falls. The core's ring-reset synchronizer clears the
+  acknowledge toggle and the request stages, and no transfer starts while it
+  shows the ring in reset, within two ``core_clk`` edges of the reset's
+  arrival, which the constraints place at most 12 ns after the port: 36 ns
+  in all. The toggle's fall reaches the request synchronizer's last stage
+  at least 104 ns after the port.
+* A core reset holds the acknowledge toggle and clears it in the second
+  ``core_clk`` cycle after the reset ends, at least 200 ns after it fell.
+  The ring domain has then seen the reset within three ``ring_clk`` edges
+  (120 ns), answers REFUSED, and holds the request toggle and its
+  acknowledge stages clear. At the release the toggle is cleared within four
+  ``core_clk`` edges (48 ns) of the rise, before the ring domain, which needs
+  two ``ring_clk`` edges to see the release and a third to sample, listens
+  again (80 ns).
+
+So neither reset can replay or invent a transfer, in whichever order its two
+paths arrive. A transfer that the core has already carried out stands; one
+that it has not carried out when the clear arrives is dropped whole. A read
+stays complete in the ring node while a later write is in flight, so that
+write does not turn the read's DONE into RETRY.
 
 5.4 Minimum reset length
 ------------------------
 
-A reset must last until the other domain has seen it and cleared its half.
+A reset must last until the other domain has seen it and cleared its half,
+and a ring reset until its own third edge has cleared the request toggle.
 The foreign synchronizer takes at most three edges of the slower ring clock
 (120 ns), and the clear takes effect at the next edge (40 ns). Each reset must
 therefore be held low for at least five ``ring_clk`` periods, 200 ns, alone or
