@@ -5,8 +5,9 @@
 .PHONY: eco stepping-b stepping-b-check
 
 # The detailed router's result depends on its thread count, so both ECOs run
-# on a count of their own, whatever THREADS is.
-ECO_THREADS = 8
+# on a count of their own, whatever THREADS is: twelve, as the route stage
+# of the recorded base ran (eight up to run base7c_eco).
+ECO_THREADS = 12
 ECO_ROUTE   = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_VIEWS=$(FLOW_BUILD)/views \
               ECO_THREADS=$(ECO_THREADS) openroad -no_splash -exit flow/scripts/eco_route.tcl
 
