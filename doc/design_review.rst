@@ -66,8 +66,8 @@ flow run that covers it. Runs named here are in the testbench or under
 |      | so echoes play 12 ms late         |          |                                    |                               |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+
 | S2   | A foreign reset clears handshake  | Serious  | Foreign resets act synchronously;  | Bench ``core_reset``,         |
-|      | flops asynchronously inside the   |          | payload unreset; each reset        | ``ring_reset``, extra bench   |
-|      | setup window of a table write     |          | changes its own toggle only after  | ``reset_order_tb``;           |
+|      | flops asynchronously inside the   |          | payload unreset; each reset        | ``ring_reset``, ``make``      |
+|      | setup window of a table write     |          | changes its own toggle only after  | ``reset-order``;              |
 |      |                                   |          | the other domain has masked it;    | crossings check               |
 |      |                                   |          | minimum reset 200 ns               |                               |
 +------+-----------------------------------+----------+------------------------------------+-------------------------------+

@@ -210,7 +210,8 @@ conditions are checked in the order given, at the frame's last word.
 A read therefore takes at least two frames: the first posts it and answers
 RETRY, and a repeat after the transfer has completed answers DONE. The node
 holds the data of the last posted read only. A write answered DONE is carried
-out by the core, except an access that section 6.3 refuses.
+out by the core, except an access that section 6.3 refuses and one that a
+core reset abandons before the core has carried it out (section 7).
 
 5.4 Transfers
 -------------

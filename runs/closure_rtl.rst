@@ -85,3 +85,91 @@ survivors 4 and 22 as before. A directed run outside the bench granted
 lane 1 a head at its last eligible cycle (due 1504, granted at 1498) and
 played it at latency 10; the bench case for it is listed in the design
 review table under C4.
+
+5 Three faults mended after the routed base
+===========================================
+
+Three faults were found in the RTL of the recorded base (run
+``base7c_eco``), each by a case worked cycle by cycle against the
+specification. Each now has a test that fails on the RTL before the mend
+(commit ``db32a12``) and passes after it (commit ``964e888``), and the
+mended RTL was laid out anew as run ``base8`` (*Run record: closure of the
+routed base*, section 21).
+
++-------------------------------------+-------------------------------------+------------------------------------+
+| Fault                               | Cause                               | Mend                               |
++=====================================+=====================================+====================================+
+| An expired head held its queue      | The merge popped an expired head    | An expired head is picked in every |
+| while launches took the selection   | only in a selection cycle that      | cycle that picks no launch, one a  |
+| cycles, so its queue's next echo    | launched nothing, one in each such  | cycle, lowest target first, and    |
+| was loaded already expired and      | cycle, and a disarm cleared the     | gives way to a waiting append      |
+| counted late; heads that expired    | heads not yet popped uncounted      | (specification, section 3.4)       |
+| together were popped two cycles     |                                     |                                    |
+| apart                               |                                     |                                    |
++-------------------------------------+-------------------------------------+------------------------------------+
+| A completed read answered RETRY     | The ring node took "nothing in      | The node marks a posted read       |
+| while a later write was in flight   | flight" for "the posted read has    | complete in the first cycle with   |
+|                                     | completed"                          | nothing in flight after its post   |
++-------------------------------------+-------------------------------------+------------------------------------+
+| A ring reset alone could replay the | The reset cleared the request       | Each reset changes its own         |
+| last transfer                       | toggle at once, and the core's      | domain's toggle only after the     |
+|                                     | request synchronizer could see the  | other domain has masked it; the    |
+|                                     | fall one edge before its ring-reset | foreign-reset synchronizers are    |
+|                                     | synchronizer cleared the            | not reset by their own domain      |
+|                                     | acknowledge toggle                  | (specification, sections 5.2, 5.3) |
++-------------------------------------+-------------------------------------+------------------------------------+
+
+The tests, and what they gave on the RTL before and after the mend:
+
+* ``exhaust`` run of the bench: the seven-target case of an expired head
+  followed by a tie (played twice, an odd number of samples apart, so
+  that one copy meets each selection phase), and five heads expiring
+  together with every lane busy just before a disarm, which must count
+  all five in ``BUSY_DROPS``. On ``db32a12``: ``BENCH FAIL: sample at
+  317573 is (549468, 319036), expected (540187, 319036)``; the second
+  echo of target 28 was dropped as late and target 29's played. After:
+  pass. The four-lane copy of the case (``exhaust_l4``) runs only at
+  ``LANES`` = 4 and was run on a four-lane copy of both RTLs outside the
+  repository: fail before, pass after.
+* ``ring_reset`` run of the bench: a read of ``TARGET_ENABLE`` completed,
+  then a write and the read again back to back, at three phases of the
+  ring clock against the core clock. On ``db32a12``: ``BENCH FAIL:
+  completed read of 0004 answered RETRY while a later write was in
+  flight, expected DONE``. After: DONE with the written value, and a
+  further read answers RETRY.
+* ``make reset-order`` (``tb/reset_order_tb.sv``, part of ``make check``):
+  each reset at 200 ns, alone, with the raw reset and the mailbox toggle
+  each delayed by 0, 1 or 2 cycles into its synchronizer against the
+  other, swept across the phases of a transfer; it checks that every
+  transfer the core starts follows its own post, that no read is answered
+  with an earlier read's data, and reads registers and table words back.
+  On ``db32a12`` both runs fail: ``ring`` on a replayed clear at a
+  ring-reset skew of 1 and 2 cycles, ``core`` with ``BENCH FAIL: a
+  transfer was posted while the one before it was neither carried out nor
+  dropped (core reset in a write, core reset skew 2, ...)``. After: both
+  pass. The bench forces nets inside the design, so it is not one of
+  sign-off's benches, which also run on netlists and on mutated flat
+  copies.
+
+``signoff run signoff/echo_synth.toml --only
+lock,design,bench,coverage,mutants`` on the mended RTL with these tests:
+see section 6.
+
+Weaknesses left:
+
+* A write answered DONE is lost when a core reset falls within about
+  three ring cycles of its last word, before the core carries it out. The
+  interface states it (sections 5.3 and 7); the reset-order bench allows
+  exactly that window.
+* The reference model judges an expired head's drop when it is popped
+  (``d`` = 5) and pops every expired head in one step, where the
+  specification judges the lanes in the last start cycle (``d`` = 6)
+  after that cycle's grant and pops one head a cycle. No bench case meets
+  either difference; a case with a lane freeing at ``d`` = 5 would have
+  the model expect a late drop where the block counts a busy one.
+* The disarm case has no slack: the fifth pop comes in the earliest cycle
+  the disarm may land in, so a one-cycle retiming of the merge or the
+  register bank fails the case.
+* During a walk that appends in one parity of cycles while launches take
+  the other, expired heads wait for the walk to end before they are
+  popped.

@@ -39,6 +39,8 @@ module echo_synth_tb;
   localparam logic [7:0] OP_NOISE          = 8'h14;
   localparam logic [7:0] OP_BOTH_RESET     = 8'h15;
   localparam logic [7:0] OP_MARK           = 8'h16;
+  localparam logic [7:0] OP_DISARM_AT      = 8'h17;
+  localparam logic [7:0] OP_HELD_READ      = 8'h18;
   localparam logic [7:0] OP_END            = 8'h1F;
   localparam logic [7:0] OP_WALK_POINT     = 8'h20;
 
@@ -157,6 +159,7 @@ module echo_synth_tb;
   int          latency_max;
   int          latency_count;
   longint      samples_checked;
+  longint      last_valid_time;
   longint      nonzero_checked;
 
   // walk_writes point checking
@@ -255,6 +258,7 @@ module echo_synth_tb;
                $signed(sample_i), $signed(sample_q), pulse_valid, pulse_time, pulse_time_load);
 
     // Sample bus
+    if (sample_valid) last_valid_time = now_time;
     if (checking) begin
       if (!core_rst_n) reset_cycles++;
       if (core_in_reset && reset_cycles >= 2 && (sample_valid || sample_i != 0 || sample_q != 0))
@@ -404,26 +408,37 @@ module echo_synth_tb;
 
   // Words are queued on a rising edge so that the driver picks them up at the
   // following falling edge and never races with it.
-  task automatic send_frame(input logic [15:0] header, input logic [15:0] address,
-                            input logic [31:0] data, input logic complete,
-                            output logic [1:0] status, output logic [31:0] read_data);
-    int first;
-    longint start;
-    int slot;
+  task automatic push_frame(input logic [15:0] header, input logic [15:0] address,
+                            input logic [31:0] data, input logic complete, output int first);
     logic read_frame;
     read_frame = header[11];
-    @(posedge ring_clk);
     first = tx_tail;
     push_word(1'b1, 1'b1, header, complete ? 3'd1 : 3'd0, read_frame);
     push_word(1'b1, 1'b0, address, complete ? 3'd2 : 3'd0, read_frame);
     push_word(1'b1, 1'b0, data[31:16], complete ? 3'd3 : 3'd0, read_frame);
     push_word(1'b1, 1'b0, data[15:0], complete ? 3'd4 : 3'd0, read_frame);
+  endtask
+
+  // Status and data words of a queued frame, once it has left the node
+  task automatic frame_result(input int first, output logic [1:0] status,
+                              output logic [31:0] read_data);
+    longint start;
+    int slot;
     wait (tx_head > first);
     start = tx_cycle[first % 256];
     wait (ring_cycle >= start + 7);
     slot = int'((start + 4) % 16);
     status = out_valid[slot] && out_sof[slot] ? out_data[slot][9:8] : ST_LOST;
     read_data = {out_data[4'(start + 6)], out_data[4'(start + 7)]};
+  endtask
+
+  task automatic send_frame(input logic [15:0] header, input logic [15:0] address,
+                            input logic [31:0] data, input logic complete,
+                            output logic [1:0] status, output logic [31:0] read_data);
+    int first;
+    @(posedge ring_clk);
+    push_frame(header, address, data, complete, first);
+    frame_result(first, status, read_data);
   endtask
 
   // ---- Ring accesses -----------------------------------------------------------
@@ -460,6 +475,15 @@ module echo_synth_tb;
     end
     fail($sformatf("read of %04h never answered DONE", address));
   endtask
+
+  function automatic string status_name(input logic [1:0] status);
+    case (status)
+      ST_DONE:    return "DONE";
+      ST_RETRY:   return "RETRY";
+      ST_REFUSED: return "REFUSED";
+      default:    return "no status";
+    endcase
+  endfunction
 
   task automatic wait_ring(input int cycles);
     repeat (cycles) @(posedge ring_clk);
@@ -771,6 +795,113 @@ module echo_synth_tb;
     valid_allowed = 1'b0;
   endtask
 
+  // ---- Timed ring accesses -------------------------------------------------------------
+
+  // A register write is carried out in core cycle H + 13, where H holds the
+  // ring edge that samples the header (echo_synth interface, section 5.5),
+  // and the bus turns invalid L cycles after a disarm (echo_synth interface,
+  // section 8).
+  localparam int REGISTER_WRITE_CYCLES = 13;
+  localparam int DISARM_TO_INVALID     = 10;
+
+  // Sample time of the core cycle that will hold the real time t, which is
+  // header_time's count for a ring edge at t.
+  function automatic longint sample_time_at(input real t);
+    real into_cycle;
+    longint falling_edges;
+    falling_edges = longint'($floor(t / core_period)) - longint'($floor($realtime / core_period));
+    into_cycle = t - core_period * $floor(t / core_period);
+    return now_time + falling_edges + longint'(into_cycle >= core_period / 2.0);
+  endfunction
+
+  // A disarm carried out in a given window of sample times. The header goes
+  // out at the first ring edge from which the write lands at or after the
+  // window's start, so it lands within one ring period of it, and the fall
+  // of sample_valid shows where it landed. A frame queued on a ring edge has
+  // its header sampled at the next one, 40 ns later.
+  task automatic do_disarm_at(input logic [127:0] op);
+    longint aim;
+    longint span;
+    longint landing;
+    longint start;
+    int first;
+    logic [1:0] status;
+    logic [31:0] unused;
+    aim = longint'(op[63:0]);
+    span = longint'(op[95:64]);
+    valid_required = 1'b0;
+    forever begin
+      @(posedge ring_clk);
+      landing = sample_time_at($realtime + 40.0) + REGISTER_WRITE_CYCLES;
+      if (landing >= aim) break;
+    end
+    if (landing > aim + span) fail($sformatf("no ring edge puts a disarm within %0d to %0d", aim, aim + span));
+    push_frame(header_word(1'b0), 16'h0000, 32'h0, 1'b1, first);
+    start = now_time;
+    while (sample_valid) begin
+      @(negedge core_clk);
+      if (now_time > start + 200) fail("sample_valid did not fall after disarming");
+    end
+    landing = last_valid_time + 1 - DISARM_TO_INVALID;
+    frame_result(first, status, unused);
+    if (status != ST_DONE) fail({"timed disarm answered ", status_name(status)});
+    if (landing < aim || landing > aim + span)
+      fail($sformatf("timed disarm carried out at %0d, outside %0d to %0d", landing, aim, aim + span));
+    valid_allowed = 1'b0;
+  endtask
+
+  // A read held across a later write (echo_synth interface, section 5.3).
+  // Once a posted read has completed, a repeat is answered DONE even while a
+  // write posted after it is in flight, and the DONE releases the hold. The
+  // write goes out at a ring edge of the given phase against the core clock
+  // (three ring periods are ten core periods), because in one of the three
+  // the write's acknowledge is back before the read's last word.
+  task automatic do_held_read(input logic [127:0] op);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [15:0] write_address;
+    logic [31:0] write_data;
+    int phase;
+    int write_first;
+    int read_first;
+    logic [1:0] status;
+    logic [31:0] data;
+    address = op[111:96];
+    phase = int'(op[113:112]);
+    value = op[95:64];
+    write_address = op[47:32];
+    write_data = op[31:0];
+    ring_write(address, value);
+
+    // Posted read, completed long before the repeat
+    send_frame(header_word(1'b1), address, 32'h0, 1'b1, status, data);
+    if (status != ST_RETRY)
+      fail($sformatf("first read of %04h answered %s, expected RETRY", address, status_name(status)));
+    repeat (100) @(negedge core_clk);
+
+    // Write and repeated read back to back
+    @(posedge ring_clk);
+    while (ring_cycle % 3 != longint'(phase)) @(posedge ring_clk);
+    push_frame(header_word(1'b0), write_address, write_data, 1'b1, write_first);
+    push_frame(header_word(1'b1), address, 32'h0, 1'b1, read_first);
+    frame_result(write_first, status, data);
+    if (status != ST_DONE)
+      fail($sformatf("write of %04h answered %s, expected DONE", write_address, status_name(status)));
+    frame_result(read_first, status, data);
+    if (status != ST_DONE)
+      fail($sformatf("completed read of %04h answered %s while a later write was in flight, expected DONE",
+                     address, status_name(status)));
+    if (data != value)
+      fail($sformatf("completed read of %04h gave %08h, expected %08h", address, data, value));
+
+    // The DONE released the hold
+    send_frame(header_word(1'b1), address, 32'h0, 1'b1, status, data);
+    if (status != ST_RETRY)
+      fail($sformatf("read of %04h after its DONE answered %s, expected RETRY", address, status_name(status)));
+    ring_read(address, data);
+    if (data != value) fail($sformatf("read of %04h gave %08h, expected %08h", address, data, value));
+  endtask
+
   // ---- walk_writes ---------------------------------------------------------------------
 
   // Write bound (interface, section 5.5): an event whose port cycle is this
@@ -881,6 +1012,7 @@ module echo_synth_tb;
     latency_max = 0;
     latency_count = 0;
     samples_checked = 0;
+    last_valid_time = 0;
     nonzero_checked = 0;
     point_active = 1'b0;
     point_last = 0;
@@ -1001,6 +1133,8 @@ module echo_synth_tb;
         OP_NOISE: do_noise(op);
         OP_BOTH_RESET: do_both_reset(op);
         OP_WALK_POINT: do_walk_point(op);
+        OP_DISARM_AT: do_disarm_at(op);
+        OP_HELD_READ: do_held_read(op);
         OP_MARK: begin
           while (now_time < longint'(op[63:0])) @(negedge core_clk);
           case (op[103:96])

@@ -41,6 +41,8 @@ OP_WATCHDOG       = 0x12
 OP_NOISE          = 0x14
 OP_BOTH_RESET     = 0x15
 OP_MARK           = 0x16
+OP_DISARM_AT      = 0x17
+OP_HELD_READ      = 0x18
 OP_WALK_POINT     = 0x20
 OP_END            = 0x1F
 
@@ -117,6 +119,19 @@ class Script:
         self.pending.append(("disarm",))
         self.cost += ARM_CYCLES
 
+    def disarm_at(self, aim, span=3):
+        """Disarm carried out at a sample time from aim to aim + span, checked by the bench."""
+        self.op(OP_DISARM_AT, 0, span, aim)
+        self.pending.append(("disarm_at", aim, aim + span))
+        self.cost += ARM_CYCLES
+
+    def held_read(self, address, value, write_address, write_data, phase):
+        """A completed read repeated while a later write is in flight."""
+        self.op(OP_HELD_READ, (phase << 16) | address, value, (write_address << 32) | write_data)
+        self.pending.append(("write", address, value))
+        self.pending.append(("write", write_address, write_data))
+        self.cost += 2 * WRITE_CYCLES + 4 * READ_CYCLES + 120
+
     def walk_figure(self):
         self.op(OP_WALK_FIGURE)
         self.cost += READ_CYCLES
@@ -160,6 +175,8 @@ class Script:
                 self.model.arm(lo, hi - m.LATENCY)
             elif kind == "disarm":
                 self.model.disarm(lo, hi - m.LATENCY)
+            elif kind == "disarm_at":
+                self.model.disarm(item[1], item[2])
             elif kind == "core_reset":
                 self.model.core_reset(lo, hi)
         self.pending = []
@@ -599,8 +616,86 @@ def exhaust(lanes, indices):
     s.at(start + 400 + 120)
     s.read(m.BUSY_DROPS)
     s.read(m.LATE_DROPS)
+
+    expired_head_ties(s)
+    expired_before_disarm(s, lanes)
     finish_run(s, s.block_start + s.cost + 20)
     return s
+
+
+# Targets of the expired-head cases, with delays as offsets from HEAD_DELAY
+HEAD_DELAY  = 300
+HEAD_LENGTH = 20
+HEAD_DELAYS = {0: 0, 1: 0, 2: 0, 28: 24, 26: 30, 7: 31, 29: 32}
+HEAD_SECOND = 8
+
+
+def expired_head_ties(s):
+    """An expired head pops without holding its queue behind launches.
+
+    Targets 0, 1 and 2 play on three lanes while the first echo of target 28
+    (due D) expires with every lane busy. The lanes free at D - 4, and the
+    merge launches the first echoes of 26, 7 and 29 (due D + 6, D + 7 and
+    D + 8). The second echo of 28 (due D + 8) is a head in time only if the
+    expired head was popped in a cycle that launched nothing, and then it
+    ties with 29 and wins as the lower target. At four lanes the second echo
+    of target 0 holds the fourth lane over the tie. Which cycles select
+    depends on when the block was armed, so the case is played twice, an odd
+    number of samples apart, and one copy meets each selection phase.
+    """
+    s.disarm()
+    template = chirp(HEAD_LENGTH, seed=41)
+    for k in range(8, HEAD_LENGTH):
+        s.write(m.TEMPLATE + k, template[k])
+    s.write(m.TEMPLATE_LENGTH, HEAD_LENGTH - 1)
+    for t, offset in HEAD_DELAYS.items():
+        s.write(m.TABLE + 2 * t, HEAD_DELAY + offset)
+        s.write(m.TABLE + 2 * t + 1, 1200 + 170 * t)
+    s.write(m.TARGET_ENABLE, sum(1 << t for t in HEAD_DELAYS))
+    for address in (m.LATE_DROPS, m.BUSY_DROPS, m.ECHO_STARTS):
+        s.write(address, 0)
+    s.arm()
+    pulse = s.after(100)
+    for copy in range(2):
+        if copy:
+            mark = s.after(10)
+            pulse = mark + 1 - (mark - pulse) % 2
+        s.pulse(pulse, 700 + 2 * copy)
+        s.pulse(pulse + 17, 701 + 2 * copy, pulse_time=pulse - LAG + HEAD_SECOND)
+        s.at(pulse + HEAD_DELAY + 200)
+        s.read(m.LATE_DROPS)
+        s.read(m.BUSY_DROPS)
+        s.read(m.ECHO_STARTS)
+
+
+def expired_before_disarm(s, lanes):
+    """Five heads expire with every lane busy and are popped one a cycle.
+
+    The heads expire together 15 samples after the echoes that hold the
+    lanes are due, and the disarm is carried out 5 to 8 samples later. Every
+    one of them has then been popped and counted in BUSY_DROPS; at one pop in
+    two cycles the last ones would still be held, and the disarm clears them
+    uncounted.
+    """
+    players = list(range(10, 10 + lanes))
+    victims = list(range(20, 25))
+    for t in players:
+        s.write(m.TABLE + 2 * t, HEAD_DELAY)
+    for t in victims:
+        s.write(m.TABLE + 2 * t, HEAD_DELAY + HEAD_LENGTH)
+    s.write(m.TARGET_ENABLE, sum(1 << t for t in players + victims))
+    s.write(m.BUSY_DROPS, 0)
+    start = s.after() + LANDING + 10
+    s.pulse(start, 720)
+    due = start - LAG + HEAD_DELAY
+    s.at(due + HEAD_LENGTH - 40)
+    s.disarm_at(due + HEAD_LENGTH)
+    mark = s.after()
+    if s.model.read(m.BUSY_DROPS, mark, mark) != len(victims):
+        raise ValueError("the model does not count every expired head before the disarm")
+    s.read(m.BUSY_DROPS, len(victims))
+    s.read(m.LATE_DROPS)
+    s.read(m.ECHO_STARTS)
 
 
 TIE_ROUNDS = 24
@@ -1035,6 +1130,12 @@ def ring_reset(lanes, indices):
         s.after()
         s.read(m.LATE_DROPS, 1)
         s.read(m.CODE_LENGTH)
+
+    # A completed read repeated while a later write is in flight, with that
+    # write's last word at each phase of the ring clock against the core clock
+    for phase in range(3):
+        s.held_read(m.TARGET_ENABLE, 0x00C0FFEE, m.CODE_LENGTH, phase + 1, phase)
+    s.write(m.TARGET_ENABLE, 0x3)
     s.walk_figure()
     finish_run(s, s.block_start + s.cost + 260)
     return s
