@@ -152,8 +152,11 @@ The tests, and what they gave on the RTL before and after the mend:
   copies.
 
 ``signoff run signoff/echo_synth.toml --only
-lock,design,bench,coverage,mutants`` on the mended RTL with these tests:
-see section 6.
+lock,design,bench,coverage,mutants`` on the mended RTL with these tests
+passes: 16 of 16 bench items, echo latency 10 in every run, largest walk
+77 cycles; lines 99.7% and branches 98.4%; mutants 29 of 30 caught (28 by
+the design's own bench) and 20 of 20, the survivor 22 as before.
+Mutant 4, a survivor before, is now caught by the ``queue_full`` run.
 
 Weaknesses left:
 
