@@ -9,15 +9,14 @@ ring.
 
 ![Routed layout of run base7c_eco](doc/images/routed.png)
 
-The picture is the routed layout of the closure configuration (run
-`base7c_eco`, the post-route ECO stage's output on base7c), drawn by
-`make layout-image VARIANT=base7c` with
-`flow/scripts/layout_image.tcl`: seven SRAMs round the logic band, the
-target table upright in the west column, and the south channel, which
-carries the clock's trunk, free of cells. The congestion of run
-`base7c`'s last global route, after its second antenna repair, is in
-`doc/images/congestion.png` (`make congestion-image VARIANT=base7c`).
-The datasheet is in `doc/`: the specification
+The picture is the routed layout of the earlier base, run `base7c_eco`,
+drawn by `make layout-image VARIANT=base7c` with
+`flow/scripts/layout_image.tcl`:
+seven SRAMs round the logic band, the target table upright in the west
+column, and the south channel, which carries the clock's trunk, free of
+cells. The congestion of run `base7c`'s last global route, after its second
+antenna repair, is in `doc/images/congestion.png` (`make congestion-image
+VARIANT=base7c`). The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
 notes and the design review table. Runs that decided something are
@@ -25,143 +24,74 @@ recorded in `runs/`.
 
 ## Status
 
-The block is **not signed off**. The closure revision changed the RTL
-(lane 1 reads its far SRAM port through registers at the pins, and a
-coarse gate stands ahead of the 64 per-target gates), froze the outline,
-stood the target table upright, built the core clock's tree from the
-floorplan with the clock pin on the south edge, made global routing end
-with no overflow and antenna repair part of the flow, and keeps the south
-channel free of cells.
+The block is **not signed off**: no run has ended `SIGNOFF PASS`.
 
-**Recorded base, run `base7c_eco`** (`make final VARIANT=base7c
-THREADS=12` and `make eco VARIANT=base7c` from commit 090135f; the record
-of the closure of the routed base, sections 19 and 20). The full `signoff
-run signoff/echo_synth.toml -D variant=base7c_eco --record` ends
-**SIGNOFF OPEN** with every check but electrical passing: slack in both
-modes at every corner (setup +0.340 ns at ss, hold +0.054 ns at ff,
-extracted), antennas clean, routing, DRC, LVS, IR drop, power, clocks,
-equivalence, gate-level simulation, bench, coverage and mutants. Electrical
-stays open in `signoff/pending`: 4 slew pins over 1 ns at ss (worst
-1.042 ns on an SRAM data input) and 2 SRAM data outputs over the 27.56 fF
-that the SDC gives macro pins (132.1 and 85.7 fF). The own clock report
-gives 3.336 ns of insertion at ss and the idle-power script 14.6% (limit
-15%), both by hand on sign-off's extraction; the densest 100 um region stands at 83.1% (51 over 65%), a listed
-miss. The worst paths at ss and ff are `runs/signed_paths.txt`. Stepping
-B, the hand-off views and release 1.0 have not yet been run on this base.
+**Current RTL (commit 964e888).** Three faults of the RTL behind the
+earlier base were mended (*Run record: RTL changes after the base*,
+section 5): an expired head no longer holds its queue while launches take
+the selection cycles, a completed read stays complete while a later write
+is in flight, and neither one-domain reset can replay a transfer in
+whichever order its two crossing paths arrive. Each has a test that fails
+on the RTL before the mend (commit db32a12) and passes on this one: the
+`exhaust` and `ring_reset` runs of the bench, and `make reset-order`.
+Every bench run, coverage and the mutant bars pass on it.
 
-**Earlier base, run `base7b`** (commit 446c69f's flow, seven threads). The
-channel between `u_sincos_b` and `u_template_b`, which carries the clock's
-trunk, now takes a 1% soft placement blockage like the strips behind the
-macros. On run `base5` it held 1,762 target-state cells, 222 nets crossed
-its mouth, and global routing sent setup-critical nets about 3 mm round
-the macros; on base7b's placement 18 nets cross it (a trial at 30% left
-258). The route stage repaired setup at global routing to +0.127 ns
-(base5: -2.117 ns), and detailed routing reached no marker in 33 rounds.
-The full `signoff run signoff/echo_synth.toml -D variant=base7b --record`,
-before the post-route ECO stage, ended **SIGNOFF OPEN** (27 checks pass;
-its record was replaced by base7c_eco's). Setup is +0.488 ns at ss
-and hold +0.056 ns at ff, extracted; routing, DRC, LVS, IR drop, power,
-the clocks check, equivalence, gate-level simulation, bench, coverage and
-mutants pass. Two checks stand open in `signoff/pending`, both left to the
-post-route ECO stage:
+**Current base, run `base8`: in progress.** `make final VARIANT=base8
+THREADS=12` on the current RTL (flow of commit 964e888) reached the end
+of global routing with no overflow, setup -0.322 ns and hold +0.051 ns in
+the flow's constraints on the global route's parasitics (base7c: -0.255
+and -0.015 ns), 461 slew, 52 capacitance and 6 fanout violations found by
+the repair after the diodes, and 13 antenna nets left. Detailed routing
+went from 76,080 markers to none in more than four hours (base7c: 77,594
+in 1 h 37 min), and its first antenna round (94 nets) was routing when
+this was written. The post-route ECO stage, which now buffers each SRAM
+data output over its capacitance limit at the pin and repairs with a 30%
+slew margin (commit e943d3a), and the sign-off of its output have not
+been run on base8. The figures in the table below are those of the
+earlier base and of its RTL, except where a row names the current RTL.
 
-* electrical: 671 slew misses at ss (none at tt and ff), 554 of them
-  antenna diode pins that come after the repair at global routing, and 10
-  capacitance misses on `u_queue_info`'s `dout0` outputs;
-* antenna: 138 nets.
+**Earlier base, run `base7c_eco`** (RTL of commit db32a12, flow of
+commit 090135f). Its recorded `signoff run` ended **SIGNOFF OPEN** with
+electrical alone open: 4 slew pins over 1 ns at ss and 2 SRAM data
+outputs over their 27.56 fF (132.1 and 85.7 fF), which the post-route ECO
+stage now buffers at the pin (*Run record: closure of the routed base*,
+sections 19 and 20). Its layout holds the RTL with the three faults and is
+not a base to sign off. Earlier runs and their causes are in the same
+record.
 
-The own clock report gives 3.305 ns of insertion at ss (limit 3.5 ns) and
-the idle-power script 14.6% (limit 15%), both on sign-off's extraction;
-the utilization script finds 79.2% in the densest 100 um region of the
-routed layout (45 regions over 65%), along the band's south edge, which
-stays open (*Run record: closure of the routed base*, section 15).
+Stepping B, the hand-off views and release 1.0 have not been run on the
+current base. The scripts of stepping B's ECO (`eco/sample_bus.tcl`,
+`eco/sample_bus_guides.tcl`) start from the signed base's database and
+apply to it unchanged; they were last run as trials on base7b's database
+(commit 446c69f's flow; *Run record: post-route ECO stage*, section 7).
 
-**Post-route ECO stage on base7b: no result yet.** Its first run
-(`make eco VARIANT=base7b`, eight threads) repaired 306 slew, 16
-capacitance and 4 fanout violations on the extraction (85 cells added, 238
-resized, 162 moved), but its first detailed route held 3 markers from its
-43rd round and was stopped 3 h 40 min in (*Run record: closure of the
-routed base*, section 16). The stage now writes its database after each
-phase and each detailed route and goes on from there in the next `make
-eco`, each detailed route ends after 30 rounds, and the cells under the
-markers left are moved and their nets routed again. Its second run ended
-the first route with 5 markers after 30 rounds (about 2 h), four of them
-among the cells at the north gap's foot; the cells under them moved, and
-the route that followed ended with one marker. In the first antenna
-round the marker repair moved a sample register flop into the north gap,
-which the floorplan forbids, so this run's output is not to be signed off
-and the repair is to leave flops in place (section 17); it now leaves
-registers, clock gates and the tree's cells in place. The build folder of
-these runs was then lost with its machine, and base7b's ECO run has no
-result.
-
-**Run `base7c`: the route stage repairs after the diodes.** The route
-stage now repairs slew, capacitance and fanout a second time after the
-antenna diodes, on the global route's parasitics read as SPEF, routes
-globally and repairs antennas again, and gives detailed routing up to two
-antenna rounds in its own session, so that the post-route ECO stage
-starts from fewer misses (section 18). On base7c's last global route 289
-slew, 16 capacitance and 2 fanout pins stay over their limits, against
-791, 21 and 1 with that repair on the placement estimate alone; setup is
--0.255 ns and hold -0.015 ns there in the flow's constraints, left to the
-ECO stage. Rebuilt from an empty folder at twelve threads, base7c took
-3 h 10 min from synthesis to GDS; its detailed route reached no marker in
-1 h 37 min and its two antenna rounds took the antenna nets from 125 to 5
-(section 19). `signoff run signoff/echo_synth.toml -D variant=base7c`
-(not recorded) ends **SIGNOFF FAIL**: setup +0.254 ns at ss extracted,
-hold -0.017 ns at ff on 2 endpoints, and antenna (5 nets) and electrical
-(145 slew and 7 capacitance pins at ss, against base7b's 138 nets and 671
-and 10 pins) open; the other 27 checks pass. The post-route ECO stage on
-base7c changes 60 cells added, 85 resized and 67 moved and reroutes 355
-nets (base7b: 893), and its output is run `base7c_eco` above, the base
-from which stepping B, the hand-off views and release 1.0 follow.
-
-**Earlier base, run `base5`.** The flow before the keep-out ended SIGNOFF
-OPEN with setup -2.527 ns, 916 slew misses, 159 antenna nets, a clock
-report of 3.815 ns and 15.1% idle power (section 11). Its post-route ECO
-stage repaired setup to -1.191 ns but cut two trunk nets, so its sign-off
-failed (section 13); the route phase now routes the trunk's six nets anew
-(commit f35b9b3). Its rerun on base5 (eight threads, commit ccc8b18) ran to
-its end and ended SIGNOFF OPEN with routing, DRC and LVS passing, so the
-trunk stays whole; setup stayed at -1.182 ns on the south channel's detour,
-with 90 slew misses, one antenna net, a clock report of 3.807 ns and 15.2%
-idle power (section 14, run `base5_eco-3`).
-
-Clock tree trials judged on the global route's parasitics (section 12)
-found a tree at 3.420 ns on base5's placement (a buffer beside the coarse
-gate); routed as run `base6`, its detailed route stayed at 57 markers and
-it is not part of the flow. Earlier runs fixed three causes in the flow
-(sections 7 to 9): the slow corner's extracted wire capacitance is 1.33
-times the placement estimate, so the flow scales it by 1.3 and repairs
-with margins; a centre net of the tree detoured 2 mm, so the per-target
-gates in the south channel are fed from its mouth; and the electrical
-repair at global routing laid repeater chains along route detours, so it
-now runs on the placement estimate.
-
-Flow figures name their run in `runs/runs.csv`. Bench, coverage and mutant
-figures come from `signoff run signoff/echo_synth.toml --only
-lock,design,bench,coverage,mutants`; figures marked "estimate" use
-parasitics estimated from placement, not extracted ones.
+Figures that rest on an SRAM view are estimates: the SRAMs have typical
+views only, which stand in at ss and ff with a 10% derate, and the IR
+drop and power take 4 mW for each SRAM from the sign-off configuration.
+Flow figures name their run in `runs/runs.csv`. Bench, coverage and
+mutant figures come from `signoff run signoff/echo_synth.toml --only
+lock,design,bench,coverage,mutants` on the current RTL.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.340 ns extracted, after the post-route ECO stage (base7c before it: +0.254 ns; base7b: +0.488 ns) | `base7c_eco` |
+%TABLE%
+| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.340 ns extracted, an estimate: the worst path starts at an SRAM clock-to-output arc from the typical view (base7c before the ECO stage: +0.254 ns) | `base7c_eco` |
 | Hold at ff_n40C_1v95 | 0 ns | WNS +0.054 ns extracted (base7c before the ECO stage: -0.017 ns on 2 endpoints) | `base7c_eco` |
 | Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.336 ns extracted (clock report by hand on sign-off's SPEF, each corner its own; base7b: 3.305 ns) | `base7c_eco` |
 | Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.487 ns at ss / 134 ps, extracted (`signoff` clocks check) | `base7c_eco` |
 | Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.70 of 38.93 mW; base7b: 14.6%) | `base7c_eco` |
 | Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
-| Largest walk, 32 targets | at most 96 cycles | 77 cycles | bench, all runs |
-| Echo latency, every run | at most 12, one value | 10 in every run | bench, all runs |
-| Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | bench `workload` |
-| Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | `make check` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (29 of 30 with the extra bench); survivors 4 and 22 proven equivalent (`make proofs`) | `make check` |
+| Largest walk, 32 targets | at most 96 cycles | 77 cycles | current RTL, bench, all runs |
+| Echo latency, every run | at most 12, one value | 10 in every run | current RTL, bench, all runs |
+| Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | current RTL, bench `workload` |
+| Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | current RTL, `make check` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 (28 by the design's own bench), 20 of 20; survivor 22 proven equivalent (`make proofs`) | current RTL, `make check` |
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
 | Region density | below 65% | 83.1% densest 100 um region on the routed layout, 51 over (utilization script by hand); base7b 79.2%, 45 over; 72.2% at placement, 23 over | `base7c_eco` |
 | Global route | no overflow | none after the tree, none after either repair | `base7c` |
 | Detailed route | no violation | none: route stage 1 h 37 min to no marker, ECO stage's reroute to no marker (`signoff` routing check passes) | `base7c_eco` |
-| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); no antenna net (base7b: 138); IR drop passes (static) | `base7c_eco` |
+| DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); no antenna net; IR drop passes (static), an estimate with 4 mW for each SRAM | `base7c_eco` |
 | Slew and capacitance | no miss | 4 slew pins at ss (worst 1.042 ns) and 2 capacitance pins (SRAM data outputs, 132.1 and 85.7 fF against 27.56 fF), extracted; base7b 671 and 10 | `base7c_eco` |
 
 ## Cells by unit
@@ -198,8 +128,11 @@ twice, each for a figure of the routed layout of run `base-r53`: lane 1's
 far read port (5.0 ns of slew on its port-1 nets) and the target state's
 coarse gate (idle ratio 18.7%), recorded in *Run record: RTL changes after
 the base*. Every bench run, coverage and the mutant bars pass on the
-changed RTL. Any further RTL change needs a reason from a report, a review
-or a failing test, recorded in `runs/` or in the commit message.
+changed RTL. After the routed base, three faults found by cases worked
+against the specification were mended (commit 964e888; section 5 of the
+same record), each with a test that fails before the mend. Any further
+RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/` or in the commit message.
 
 ## Tools
 
@@ -218,9 +151,11 @@ The test command, which CI runs, is:
     make check
 
 It runs the model's unit tests, `signoff run signoff/echo_synth.toml --only
-lock,design,bench,coverage,mutants`, the equivalence proofs of the two
-mutants that survive the bench (`make proofs`, *Run record: mutant
-proofs*), the flow through detailed placement with its own checks (which
+lock,design,bench,coverage,mutants`, `make reset-order` (each one-domain
+reset against its crossing paths skewed by 0 to 2 cycles, a bench on the
+RTL that forces nets inside the design and so is not one of sign-off's
+benches), the equivalence proofs of mutants that survived the bench
+(`make proofs`, *Run record: mutant proofs*), the flow through detailed placement with its own checks (which
 stop on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the floorplan check (frozen
 outline, utilization, region density, keep-outs, pin sides, the sample
@@ -230,7 +165,8 @@ macro orientations, channels and the scan chains), and `signoff run
 clean clone with an empty HOME (`.ci/run` at commit a5c41c9; 20.9
 minutes at 7cd9e9e beside a sign-off run, 21.4 minutes at b918690
 beside two routing runs, 18.5 minutes at 4d4dd5b beside the ECO stage's
-route, 22.7 minutes at 54f4479 beside the ECO stage's route and a sign-off run). `make
+route, 22.7 minutes at 54f4479 beside the ECO stage's route and a sign-off run,
+41.6 minutes at 195ea2b at low priority beside the route stage's detailed route). `make
 place`, `cts`, `route` and `final` build the flow stage by stage, each
 restarting from the first stage whose inputs changed in content; `build/`
 holds every result and is not committed. `make check-faults` shows each
@@ -242,10 +178,10 @@ database.
 `make eco` runs the repair after routing on extracted parasitics and
 reroutes only the changed nets, in sessions that never extract and route
 together (*Run record: post-route ECO stage*): it extracts and times,
-repairs with a 20% slew and capacitance margin, gives the changed nets
-guides from a global route of the whole design, routes them in detail, repairs the antennas that detailed routing left
-(the only antenna rounds after detailed routing, since the route stage
-runs none), and runs the flow's final report and GDS on
+buffers each SRAM data output over its capacitance limit at the pin,
+repairs with a 30% slew and 20% capacitance margin, gives the changed nets
+guides from a global route of the whole design, routes them in detail at
+twelve threads, repairs the antennas that its reroute left, and runs the flow's final report and GDS on
 the new variant `base_eco`, which `make signoff`, the own checks and `make
 layout-image` read. Each phase leaves a marker, and the route phase writes its
 database after the first detailed route and after each antenna round, so a
@@ -258,7 +194,7 @@ c56cb9d) it routed its 2,607 changed nets to no marker in two hours at
 four threads and finished two antenna rounds (86 and 12 nets) in 2 h
 20 min; the third (4 nets) was still routing when this was written, so
 there is no extracted figure of `base_eco` yet (section 10). The stage
-now runs at eight threads. On `base5` (run `base5_eco`) it repaired to
+ran at eight threads up to run base7c_eco and now runs at twelve. On `base5` (run `base5_eco`) it repaired to
 +0.100 ns on estimates and -1.191 ns extracted after the reroute, and its
 route phase cut two trunk nets, so that output fails sign-off (*Run
 record: closure of the routed base*, section 13). The variant takes its
