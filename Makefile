@@ -42,7 +42,8 @@ FLOORPLAN_INPUTS = flow/pins/echo_synth.pins flow/sdc/echo_synth.sdc flow/script
 PLACE_INPUTS     = flow/scripts/pre_global_place.tcl flow/scripts/far_port_register.tcl flow/scripts/target_groups.tcl flow/scripts/tree_reserve.tcl flow/scripts/output_register.tcl flow/scripts/tie_padding.tcl flow/scripts/check_placed.tcl flow/scripts/scan_stitch.tcl \
                    flow/scripts/layer_rc.tcl
 CTS_INPUTS       = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_trunk.tcl
-ROUTE_INPUTS     = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/post_detail_route.tcl
+ROUTE_DRT_INPUTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+ROUTE_INPUTS     = $(ROUTE_DRT_INPUTS) flow/scripts/post_detail_route.tcl flow/scripts/resume_route.tcl
 FINAL_INPUTS     =
 
 stage_hash = $(shell python3 flow/scripts/stage_hash.py --config flow/config.mk $(2) --previous "$(3)" -- $(4) || echo failed)
@@ -52,6 +53,10 @@ FLOORPLAN_HASH := $(call stage_hash,floorplan,--section Floorplan,$(SYNTH_HASH),
 PLACE_HASH     := $(call stage_hash,place,--section Placement,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 CTS_HASH       := $(call stage_hash,cts,--section "Clock tree",$(PLACE_HASH),$(CTS_INPUTS))
 ROUTE_HASH     := $(call stage_hash,route,--section Routing,$(CTS_HASH),$(ROUTE_INPUTS))
+# The key of the route stage's saved detailed route (5_2_route_drt.odb):
+# everything that global and detailed routing read, but not the antenna
+# rounds' hook or the script that resumes them.
+ROUTE_DRT_KEY  := $(call stage_hash,route,--section Routing,$(CTS_HASH),$(ROUTE_DRT_INPUTS))
 FINAL_HASH     := $(call stage_hash,final,,$(ROUTE_HASH),$(FINAL_INPUTS))
 
 ifneq ($(filter failed,$(SYNTH_HASH) $(FLOORPLAN_HASH) $(PLACE_HASH) $(CTS_HASH) $(ROUTE_HASH) $(FINAL_HASH)),)
@@ -108,9 +113,21 @@ $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
 	$(ORFS) do-cts
 	touch $@
 
+# A route stage stopped after its detailed route goes on from the saved
+# database (resume_route.tcl) when the key beside it is this run's; detailed
+# routing is most of the stage's hours.
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	$(call clear_from,5)
-	$(ORFS) do-route
+	if [ -f $(RESULTS)/5_2_route_drt.odb ] && [ "$$(cat $(RESULTS)/5_2_route_drt.key 2>/dev/null)" = "$(ROUTE_DRT_KEY)" ]; then \
+	    echo "route: going on from the saved detailed route, key $(ROUTE_DRT_KEY)"; \
+	    rm -f $(RESULTS)/5_2_route.odb; \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/resume_route.tcl RUN_LOG_NAME_STEM=5_2_route_resume; \
+	    test -f $(RESULTS)/5_2_route.odb || { echo "route: the resumed stage wrote no 5_2_route.odb"; exit 1; }; \
+	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	else \
+	    rm -f $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route_drt.key; \
+	    $(ORFS) do-route ROUTE_DRT_KEY=$(ROUTE_DRT_KEY); \
+	fi
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): | $(STAMPS)/route.$(ROUTE_HASH)
