@@ -115,17 +115,30 @@ $(STAMPS)/cts.$(CTS_HASH): | $(STAMPS)/place.$(PLACE_HASH)
 
 # A route stage stopped after its detailed route goes on from the saved
 # database (resume_route.tcl) when the key beside it is this run's; detailed
-# routing is most of the stage's hours.
+# routing is most of the stage's hours. The resumed stage starts from its
+# newest antenna round's checkpoint and is run again, up to ROUTE_ATTEMPTS
+# times, while a session lists a net to route again (DRT-1231).
+ROUTE_ATTEMPTS = 6
 $(STAMPS)/route.$(ROUTE_HASH): | $(STAMPS)/cts.$(CTS_HASH)
 	$(call clear_from,5)
 	if [ -f $(RESULTS)/5_2_route_drt.odb ] && [ "$$(cat $(RESULTS)/5_2_route_drt.key 2>/dev/null)" = "$(ROUTE_DRT_KEY)" ]; then \
 	    echo "route: going on from the saved detailed route, key $(ROUTE_DRT_KEY)"; \
-	    rm -f $(RESULTS)/5_2_route.odb; \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/resume_route.tcl RUN_LOG_NAME_STEM=5_2_route_resume; \
-	    test -f $(RESULTS)/5_2_route.odb || { echo "route: the resumed stage wrote no 5_2_route.odb"; exit 1; }; \
+	    rm -f $(RESULTS)/5_2_route.odb; touch $(RESULTS)/5_2_route_resume.reroute; \
+	    for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
+	        round=$$(ls $(RESULTS) | sed -n 's/^5_2_route_ant\.\([0-9]*\)\.odb$$/\1/p' | sort -n | tail -n 1); \
+	        db=5_2_route_drt.odb; [ -z "$$round" ] || db=5_2_route_ant.$$round.odb; \
+	        lines=$$(wc -l < $(RESULTS)/5_2_route_resume.reroute); \
+	        echo "route: attempt $$attempt from $$db"; \
+	        $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/resume_route.tcl RUN_LOG_NAME_STEM=5_2_route_resume.$$attempt \
+	            ROUTE_RESUME_DB=$$db ROUTE_RESUME_ROUND=$${round:-0} || true; \
+	        test ! -f $(RESULTS)/5_2_route.odb || break; \
+	        test "$$(wc -l < $(RESULTS)/5_2_route_resume.reroute)" -gt "$$lines" || \
+	            { echo "route: the resumed stage failed and listed no net to route again"; exit 1; }; \
+	    done; \
+	    test -f $(RESULTS)/5_2_route.odb || { echo "route: no 5_2_route.odb after $(ROUTE_ATTEMPTS) attempts"; exit 1; }; \
 	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; \
 	else \
-	    rm -f $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route_drt.key; \
+	    rm -f $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route_drt.key $(RESULTS)/5_2_route_ant.* $(RESULTS)/5_2_route_resume.reroute; \
 	    $(ORFS) do-route ROUTE_DRT_KEY=$(ROUTE_DRT_KEY); \
 	fi
 	touch $@

@@ -10,16 +10,13 @@
 # antenna violation is left or MAX_REPAIR_ANTENNAS_ITER_DRT rounds are spent.
 # The stage then checks antennas and routing as before. The Makefile passes
 # ROUTE_DRT_KEY, a hash of the inputs of global and detailed routing, which is
-# written beside the database once it is complete; resume_route.tcl, which
-# takes a stopped stage on from that database, sources this hook with
-# ::resume_route set and nothing is written again.
+# written beside the database once it is complete; resume_route.tcl takes a
+# stopped stage on from that database with the same antenna rounds.
 
-if { ![info exists ::resume_route] } {
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
-  set key [open $::env(RESULTS_DIR)/5_2_route_drt.key w]
-  puts $key $::env(ROUTE_DRT_KEY)
-  close $key
-}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+set key [open $::env(RESULTS_DIR)/5_2_route_drt.key w]
+puts $key $::env(ROUTE_DRT_KEY)
+close $key
 
 # The ratio margin leaves room for the detours of the reroute, so that a
 # second round is seldom needed.

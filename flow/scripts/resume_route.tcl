@@ -6,12 +6,15 @@
 # kept as 5_2_route_drt.odb by post_detail_route.tcl. This script takes the
 # stage on from there: the antenna rounds, the flow's checks after its
 # post-route hook, and 5_2_route.odb, as the flow's detail_route.tcl does
-# after its detailed_route. The Makefile runs it only where the key written
-# beside that database matches the inputs of global and detailed routing.
+# after its detailed_route. ROUTE_RESUME_DB names the database to start
+# from in RESULTS_DIR and ROUTE_RESUME_ROUND the antenna rounds it holds.
+# The Makefile runs it only where the key written beside 5_2_route_drt.odb
+# matches the inputs of global and detailed routing.
 
+set round $::env(ROUTE_RESUME_ROUND)
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+load_design $::env(ROUTE_RESUME_DB) 5_1_grt.sdc
 erase_non_stage_variables route
 set_propagated_clock [all_clocks]
 
@@ -36,8 +39,72 @@ set all_args [concat [list \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
   $arguments]
 
-set ::resume_route 1
-source $::env(POST_DETAIL_ROUTE_TCL)
+# Antenna rounds as in post_detail_route.tcl, from the newest checkpoint:
+# 5_2_route_drt.odb, or 5_2_route_ant.N.odb written after round N's
+# detailed route. An untouched pin whose access points all lie outside the
+# router worker that holds it can stop detailed_route with DRT-1231 in a
+# session that did not route the design first. The pin's net is then listed
+# in 5_2_route_resume.reroute, the session ends with status 3, and the next
+# session takes the net's wire off and routes it again along its guides.
+# A second detailed_route after a stopped one in the same session keeps the
+# stopped one's shapes, hence the new session (Run record: post-route ECO
+# stage).
+set block [ord::get_db_block]
+set reroute_path $::env(RESULTS_DIR)/5_2_route_resume.reroute
+if { [file exists $reroute_path] } {
+  set file [open $reroute_path]
+  set reroute [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+} else {
+  set reroute {}
+}
+
+proc route_round {} {
+  global all_args block reroute reroute_path route_log
+  foreach name $reroute {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "resume_route: no net $name"
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      puts "resume_route: $name routed again"
+    }
+  }
+  set reroute {}
+  set route_log ""
+  if { [catch { tee -variable route_log [concat detailed_route $all_args] } message] } {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if { ![llength $pins] } {
+      error "resume_route: detailed_route failed: $message"
+    }
+    set file [open $reroute_path a]
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts $file [$net getName]
+      puts "resume_route: [$net getName] to be routed again for $pin"
+    }
+    close $file
+    exit 3
+  }
+}
+
+set margin 10
+set limit $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)
+while { $round < $limit && [check_antennas] } {
+  incr round
+  puts "antenna round $round of $limit"
+  if { ![repair_antennas -ratio_margin $margin] } {
+    break
+  }
+  route_round
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_ant.$round.odb.part
+  file rename -force $::env(RESULTS_DIR)/5_2_route_ant.$round.odb.part $::env(RESULTS_DIR)/5_2_route_ant.$round.odb
+}
+puts "antenna rounds: $round"
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if { ![design_is_routed] } {

@@ -169,7 +169,12 @@ route, 22.7 minutes at 54f4479 beside the ECO stage's route and a sign-off run,
 41.6 minutes at 195ea2b at low priority beside the route stage's detailed route). `make
 place`, `cts`, `route` and `final` build the flow stage by stage, each
 restarting from the first stage whose inputs changed in content; `build/`
-holds every result and is not committed. `make check-faults` shows each
+holds every result and is not committed. The route stage writes its
+detailed route before the antenna rounds, with a key of the inputs of
+global and detailed routing beside it, and a route stage cut short after
+that point goes on from it (`flow/scripts/resume_route.tcl`), routing a
+net again where a fresh session finds a pin without access (DRT-1231).
+`make check-faults` shows each
 flow check failing on a planted fault. `python3 tests/gen_cases.py`
 regenerates the bench's cases in `tests/cases/` from the reference model,
 and `make layout-image` draws the routed picture from the ECO stage's
