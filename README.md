@@ -74,7 +74,6 @@ lock,design,bench,coverage,mutants` on the current RTL.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-%TABLE%
 | Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.340 ns extracted, an estimate: the worst path starts at an SRAM clock-to-output arc from the typical view (base7c before the ECO stage: +0.254 ns) | `base7c_eco` |
 | Hold at ff_n40C_1v95 | 0 ns | WNS +0.054 ns extracted (base7c before the ECO stage: -0.017 ns on 2 endpoints) | `base7c_eco` |
 | Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.336 ns extracted (clock report by hand on sign-off's SPEF, each corner its own; base7b: 3.305 ns) | `base7c_eco` |
