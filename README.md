@@ -36,18 +36,19 @@ on the RTL before the mend (commit db32a12) and passes on this one: the
 `exhaust` and `ring_reset` runs of the bench, and `make reset-order`.
 Every bench run, coverage and the mutant bars pass on it.
 
-**Current base, run `base8`: in progress.** `make final VARIANT=base8
-THREADS=12` on the current RTL (flow of commit 964e888) reached the end
-of global routing with no overflow, setup -0.322 ns and hold +0.051 ns in
-the flow's constraints on the global route's parasitics (base7c: -0.255
-and -0.015 ns), 461 slew, 52 capacitance and 6 fanout violations found by
-the repair after the diodes, and 13 antenna nets left. Detailed routing
-went from 76,080 markers to none in more than four hours (base7c: 77,594
-in 1 h 37 min), and its first antenna round (94 nets) was routing when
-this was written. The post-route ECO stage, which now buffers each SRAM
-data output over its capacitance limit at the pin and repairs with a 30%
-slew margin (commit e943d3a), and the sign-off of its output have not
-been run on base8. The figures in the table below are those of the
+**Current base, run `base8`: routed; its post-route ECO stage in
+progress.** `make final VARIANT=base8 THREADS=12` on the current RTL
+(flow of commit 964e888; route stage resumed from its saved detailed
+route at commit 5e57e0e) routed to no marker, with two antenna rounds
+(94 and 15 nets) and 6 antenna nets left for the ECO stage. Its detailed
+route took 4 h 29 min, held by the crowded band over the south macros
+(*Run record: closure of the routed base*, section 21). Extracted, before
+the ECO stage: setup +0.550 ns at ss and hold +0.022 ns at ff in the
+flow's constraints (`make eco`'s timing phase). The ECO stage buffered 4
+SRAM data outputs at the pin, repaired 464 slew, 8 capacitance and 1
+fanout violations and 7 hold endpoints (93 cells added, 363 resized), and
+was rerouting its 1,223 changed nets when this was written. Sign-off has
+not been run on base8. The figures in the table below are those of the
 earlier base and of its RTL, except where a row names the current RTL.
 
 **Earlier base, run `base7c_eco`** (RTL of commit db32a12, flow of
