@@ -7,16 +7,16 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Routed layout of run base7c_eco](doc/images/routed.png)
+![Routed layout of run base8_eco](doc/images/routed.png)
 
-The picture is the routed layout of the earlier base, run `base7c_eco`,
-drawn by `make layout-image VARIANT=base7c` with
+The picture is the routed layout of the current base, run `base8_eco`,
+drawn by `make layout-image VARIANT=base8` with
 `flow/scripts/layout_image.tcl`:
 seven SRAMs round the logic band, the target table upright in the west
 column, and the south channel, which carries the clock's trunk, free of
-cells. The congestion of run `base7c`'s last global route, after its second
+cells. The congestion of run `base8`'s last global route, after its second
 antenna repair, is in `doc/images/congestion.png` (`make congestion-image
-VARIANT=base7c`). The datasheet is in `doc/`: the specification
+VARIANT=base8`). The datasheet is in `doc/`: the specification
 (`doc/specification.rst`), the ports, registers and ordering rules
 (`doc/interface.rst`), the floorplan (`doc/floorplan.rst`), integration
 notes and the design review table. Runs that decided something are
@@ -36,20 +36,29 @@ on the RTL before the mend (commit db32a12) and passes on this one: the
 `exhaust` and `ring_reset` runs of the bench, and `make reset-order`.
 Every bench run, coverage and the mutant bars pass on it.
 
-**Current base, run `base8`: routed; its post-route ECO stage in
-progress.** `make final VARIANT=base8 THREADS=12` on the current RTL
-(flow of commit 964e888; route stage resumed from its saved detailed
-route at commit 5e57e0e) routed to no marker, with two antenna rounds
-(94 and 15 nets) and 6 antenna nets left for the ECO stage. Its detailed
-route took 4 h 29 min, held by the crowded band over the south macros
-(*Run record: closure of the routed base*, section 21). Extracted, before
-the ECO stage: setup +0.550 ns at ss and hold +0.022 ns at ff in the
-flow's constraints (`make eco`'s timing phase). The ECO stage buffered 4
-SRAM data outputs at the pin, repaired 464 slew, 8 capacitance and 1
-fanout violations and 7 hold endpoints (93 cells added, 363 resized), and
-was rerouting its 1,223 changed nets when this was written. Sign-off has
-not been run on base8. The figures in the table below are those of the
-earlier base and of its RTL, except where a row names the current RTL.
+**Current base, run `base8_eco`: not signed off.** `make final
+VARIANT=base8 THREADS=12` on the current RTL (flow of commit 964e888;
+route stage resumed from its saved detailed route at commit 5e57e0e)
+routed to no marker with two antenna rounds; its detailed route took 4 h
+29 min, held by the crowded band over the south macros (*Run record:
+closure of the routed base*, section 21). `make eco VARIANT=base8`
+buffered 4 SRAM data outputs at the pin, repaired 464 slew, 8
+capacitance and 1 fanout violations and 7 hold endpoints, and rerouted
+1,223 nets to no marker and no antenna net in 2 h 33 min (section 22).
+Extracted in the flow's constraints after the stage: setup +0.675 ns at
+ss, hold +0.053 ns at ff. Its `signoff run --record` (directory
+`build/signoff/base8_eco_rec`, not committed) was still running its last
+checks when this was written; by then slack (48 of 48 items), corners,
+antenna, equivalence, gate-level simulation, crossings, bench, coverage
+and mutants had passed, electrical was open (27 slew pins at ss, worst
+1.252 ns in the target table, and `u_sincos_b/u_macro/dout0[29]` at
+37.07 fF against 27.56 fF although buffered at the pin; listed in
+`signoff/pending`, now with these figures) and **clocks failed**: 5 of
+6,695 clock pins over the 150 ps slew limit at tt, worst 196.48 ps at
+`u_sincos_b/p0_rdata[27]`'s flop. The clock miss is not listed as
+pending; it needs a clock-net repair on this database, which has not been
+run. The figures in the table below are those of the earlier base and of
+its RTL, except where a row names the current RTL.
 
 **Earlier base, run `base7c_eco`** (RTL of commit db32a12, flow of
 commit 090135f). Its recorded `signoff run` ended **SIGNOFF OPEN** with
