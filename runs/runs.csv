@@ -101,3 +101,4 @@ base7c,closure RTL 442283 um2 scan chains,make final at 090135f (flow of e65ff52
 base7c_eco,closure RTL 442283 um2 scan chains,make eco on base7c at 090135f (eight threads; 60 added 85 resized 67 moved; 355 nets rerouted; reroute 7760 markers to none and two antenna rounds 16 and 3 nets to none; 1 h 55 min),GDS; signoff run --record: SIGNOFF OPEN with 28 checks passing and electrical open (4 slew pins at ss worst 1.042 ns; 2 SRAM data outputs over 27.56 fF); clock report 3.336 ns; idle power 14.6%; densest region 83.1% (51 over),0.340,0,0.054,0,0,566740,closure.rst
 base8-grt,mended RTL (commit 964e888) scan chains,make final at 964e888 at twelve threads (stages to the tree 46 min); electrical repair after the diodes on the global route parasitics (461 slew 52 cap 6 fanout found); 13 antenna nets left; detailed route 76080 markers to none in more than four hours; first antenna round 94 nets routing when recorded,global route after repair and antennas in the flow constraints,-0.322,,0.051,0,,,closure.rst
 base8,mended RTL (commit 964e888) scan chains,make final at 964e888 at twelve threads; route stage resumed from its saved detailed route at 5e57e0e (two fresh sessions stopped on DRT-1231 and routed two reset nets again); detailed route 4 h 29 min 76080 markers to none; antenna rounds 94 and 15 nets (417 and 145 diodes) 6 nets left,GDS; extracted timing phase of make eco in the flow constraints (before the ECO stage),0.550,0.000,0.022,0,0,,closure.rst
+base8_eco,mended RTL (commit 964e888) scan chains,make eco on base8 at 5e57e0e (twelve threads; 93 added 363 resized 241 moved; 1223 nets rerouted; one session stopped on DRT-1231 and net12480 routed again; reroute 20752 markers to none; antenna rounds 25 and 2 nets to none; 2 h 33 min),GDS; extracted timing phase after the stage in the flow constraints; signoff run --record: slack 48/48 passes; electrical open (27 slew pins at ss worst 1.252 ns; dout0[29] 37.07 fF); clocks FAIL (5 clock pins over 150 ps at tt worst 196.48 ps),0.675,0.000,0.053,0,0,,closure.rst
