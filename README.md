@@ -47,10 +47,9 @@ capacitance and 1 fanout violations and 7 hold endpoints, and rerouted
 1,223 nets to no marker and no antenna net in 2 h 33 min (section 22).
 Extracted in the flow's constraints after the stage: setup +0.675 ns at
 ss, hold +0.053 ns at ff. Its `signoff run --record` (directory
-`build/signoff/base8_eco_rec`, not committed) was still running its last
-checks when this was written; by then slack (48 of 48 items), corners,
-antenna, equivalence, gate-level simulation, crossings, bench, coverage
-and mutants had passed, electrical was open (27 slew pins at ss, worst
+`build/signoff/base8_eco_rec`, not committed; its figures in
+`runs/signoff.csv`) ended **SIGNOFF FAIL** with 27 checks passing,
+slack (48 of 48 items), DRC and LVS among them; electrical was open (27 slew pins at ss, worst
 1.252 ns in the target table, and `u_sincos_b/u_macro/dout0[29]` at
 37.07 fF against 27.56 fF although buffered at the pin; listed in
 `signoff/pending`, now with these figures) and **clocks failed**: 5 of
