@@ -185,7 +185,7 @@ ci-flow: place check-floorplan
 
 # The README's picture, drawn from the signed database
 .PHONY: layout-image congestion-image worst-paths
-layout-image: eco
+layout-image: signed
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(SIGNED_RESULTS)/6_final.odb IMAGE_FILE=doc/images/routed.png \
 	    openroad -no_splash -exit flow/scripts/layout_image.tcl
 

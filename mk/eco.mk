@@ -2,7 +2,7 @@
 # eco.mk : repair after routing and the stepping B ECO
 # =============================================================================
 
-.PHONY: eco stepping-b stepping-b-check
+.PHONY: eco eco2 signed stepping-b stepping-b-check
 
 # The detailed router's result depends on its thread count, so both ECOs run
 # on a count of their own, whatever THREADS is: twelve, as the route stage
@@ -16,10 +16,17 @@ ECO_INPUTS        = flow/scripts/eco_route.tcl flow/scripts/layer_rc.tcl flow/sc
 STEPPING_B_INPUTS = $(ECO_INPUTS) eco/sample_bus.tcl eco/sample_bus_guides.tcl flow/sdc/echo_synth_b.sdc flow/pins/echo_synth_b.pins \
                     flow/scripts/pins.tcl
 
+# A second round on the ECO stage's variant, with hand edits of its own
+# (eco/edits/VARIANT.tcl), where the base has them
+ECO2_EDITS       = $(wildcard eco/edits/$(VARIANT).tcl)
 ECO_HASH        := $(call stage_hash,eco,,$(FINAL_HASH),$(ECO_INPUTS))
-STEPPING_B_HASH := $(call stage_hash,stepping_b,,$(ECO_HASH),$(STEPPING_B_INPUTS))
+ECO2_HASH       := $(if $(ECO2_EDITS),$(call stage_hash,eco2,,$(ECO_HASH),$(ECO_INPUTS) $(ECO2_EDITS)),none)
+# The signed stage: the second round where there is one
+SIGNED_STAGE    := $(if $(ECO2_EDITS),eco2,eco)
+SIGNED_HASH     := $(if $(ECO2_EDITS),$(ECO2_HASH),$(ECO_HASH))
+STEPPING_B_HASH := $(call stage_hash,stepping_b,,$(SIGNED_HASH),$(STEPPING_B_INPUTS))
 
-ifneq ($(filter failed,$(ECO_HASH) $(STEPPING_B_HASH)),)
+ifneq ($(filter failed,$(ECO_HASH) $(ECO2_HASH) $(STEPPING_B_HASH)),)
 $(error an ECO input is missing; see the message above)
 endif
 
@@ -136,6 +143,23 @@ $(STAMPS)/eco.$(ECO_HASH): | $(STAMPS)/final.$(FINAL_HASH)
 	$(call eco_stage,$(VARIANT)_eco,flow/sdc/echo_synth.sdc,,,,$(ECO_HASH))
 	touch $@
 
+# The second round: the edits of eco/edits/VARIANT.tcl on the ECO stage's
+# variant, with ECO_REPAIR=edit (no repair_design and no SRAM output
+# buffer, timing repair only where slack falls under its margins), written
+# as the flow variant VARIANT_eco2. The edits name the cells and nets that
+# the first round left over a limit (Run record: closure of the routed
+# base, section 23).
+eco2: $(STAMPS)/eco2.$(ECO2_HASH)
+
+$(STAMPS)/eco2.$(ECO2_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+	@test -n "$(ECO2_EDITS)" || { echo "eco2: no eco/edits/$(VARIANT).tcl"; exit 1; }
+	rm -f $(STAMPS)/eco2.*
+	$(call eco_stage,$(VARIANT)_eco2,flow/sdc/echo_synth.sdc,$(PROJECT_DIR)/$(ECO2_EDITS),ECO_REPAIR=edit,$(FLOW_BUILD)/results/sky130hd/echo_synth/$(VARIANT)_eco/6_final.odb,$(ECO2_HASH))
+	touch $@
+
+# The signed layout's stage
+signed: $(SIGNED_STAGE)
+
 # -----------------------------------------------------------------------------
 # Stepping B
 # -----------------------------------------------------------------------------
@@ -148,7 +172,7 @@ STEPPING_B_FINAL = $(FLOW_BUILD)/results/sky130hd/echo_synth/b/6_final.odb
 
 stepping-b: $(STAMPS)/stepping_b.$(STEPPING_B_HASH)
 
-$(STAMPS)/stepping_b.$(STEPPING_B_HASH): | $(STAMPS)/eco.$(ECO_HASH)
+$(STAMPS)/stepping_b.$(STEPPING_B_HASH): | $(STAMPS)/$(SIGNED_STAGE).$(SIGNED_HASH)
 	rm -f $(STAMPS)/stepping_b.*
 	$(call eco_stage,b,flow/sdc/echo_synth_b.sdc,$(PROJECT_DIR)/eco/sample_bus.tcl,ECO_GUIDES_TCL=$(PROJECT_DIR)/eco/sample_bus_guides.tcl,$(STEPPING_B_START),$(STEPPING_B_HASH))
 	$(OPENROAD_PYTHON) eco/check_places.py $(STEPPING_B_START) $(STEPPING_B_FINAL)

@@ -5,9 +5,10 @@
 .PHONY: signoff signoff-run signoff-run-b own-checks four-state scan-flush clock-report utilization idle-power \
         idle-power-b
 
-# The signed layout is the post-route ECO stage's variant of VARIANT
-# (mk/eco.mk), so every check below runs on it.
-SIGNED         = $(VARIANT)_eco
+# The signed layout is the post-route ECO stage's variant of VARIANT, or
+# its second round's where the base has one (mk/eco.mk), so every check
+# below runs on it.
+SIGNED         = $(VARIANT)_$(SIGNED_STAGE)
 SIGNED_RESULTS = $(FLOW_BUILD)/results/sky130hd/echo_synth/$(SIGNED)
 SIGNED_REPORTS = $(FLOW_BUILD)/reports/sky130hd/echo_synth/$(SIGNED)
 
@@ -15,7 +16,7 @@ FINAL_NETLIST = $(SIGNED_RESULTS)/6_final.v
 OWN_CHECKS    = $(PROJECT_DIR)/build/own
 
 # No control output unknown after reset, four-state, on the final netlist
-four-state: eco
+four-state: signed
 	python3 flow/scripts/four_state.py --netlist $(FINAL_NETLIST) --build $(OWN_CHECKS)/four_state
 
 # Clock insertion delay and skew, in one session for each mode and corner,
@@ -27,7 +28,7 @@ CLOCK_SPEF_slow    ?= $(CLOCK_SPEF)
 CLOCK_SPEF_fast    ?= $(CLOCK_SPEF)
 CLOCK_SPEF_typical ?= $(CLOCK_SPEF)
 
-clock-report: eco
+clock-report: signed
 	mkdir -p $(SIGNED_REPORTS)/clock $(LOGS)
 	spef_slow="$(CLOCK_SPEF_slow)"; spef_fast="$(CLOCK_SPEF_fast)"; spef_typical="$(CLOCK_SPEF_typical)"; \
 	failed=""; \
@@ -49,7 +50,7 @@ clock-report: eco
 # core area that the macros leave free
 UTILIZATION_DB ?= $(SIGNED_RESULTS)/6_final.odb
 
-utilization: eco
+utilization: signed
 	$(OPENROAD_PYTHON) flow/scripts/density.py $(UTILIZATION_DB) \
 	    --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
 	    --json $(SIGNED_REPORTS)/utilization.json | tee $(SIGNED_REPORTS)/utilization.rpt
@@ -57,7 +58,7 @@ utilization: eco
 # Scan shift through every chain, four-state, on the final netlist
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
-scan-flush: eco
+scan-flush: signed
 	mkdir -p $(SIGNED_REPORTS)
 	python3 flow/scripts/scan_flush.py $(SCAN_NETLIST) --work $(OWN_CHECKS)/scan_flush | tee $(SIGNED_REPORTS)/scan_flush.rpt
 
@@ -65,7 +66,7 @@ scan-flush: eco
 IDLE_POWER_DATABASE ?= $(SIGNED_RESULTS)/6_final.odb
 IDLE_POWER_SPEF     ?= $(SIGNED_RESULTS)/6_final.spef
 
-idle-power: eco
+idle-power: signed
 	mkdir -p $(SIGNED_REPORTS)
 	python3 flow/scripts/idle_power.py --database $(IDLE_POWER_DATABASE) --spef $(IDLE_POWER_SPEF) \
 	    --macro-liberty $(wildcard $(FLOW_BUILD)/views/*_slow.lib) \
@@ -85,7 +86,7 @@ OWN_CHECK_TARGETS = four-state scan-flush clock-report utilization idle-power st
 
 # The sign-off command first, then every own check, each run even when an
 # earlier one failed; the target fails if any of them did.
-signoff-run: eco
+signoff-run: signed
 	signoff run signoff/echo_synth.toml -D variant=$(SIGNED) -j $(THREADS) --out $(SIGNOFF_OUT)/full
 
 # Stepping B, built by its ECO on the signed base, against its own
@@ -113,7 +114,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # Both steppings: the base and its post-route ECO, then stepping B on it
-signoff: eco stepping-b
+signoff: signed stepping-b
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory signoff-run-b || status=1; \

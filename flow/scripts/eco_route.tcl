@@ -5,7 +5,8 @@
 # Run as: ECO_PHASE=timing|repair|guides|route ECO_INPUT=... ECO_SDC=...
 # ECO_VIEWS=... ECO_REPORTS=... ECO_THREADS=... openroad -no_splash -exit eco_route.tcl
 # The repair phase also takes ECO_OUTPUT, ECO_SPEF_slow and ECO_SPEF_fast,
-# and optionally ECO_EDIT_TCL, sourced ahead of the repair. The guides
+# and optionally ECO_EDIT_TCL, sourced ahead of the repair, and ECO_REPAIR
+# (full unless set, or edit: see the repair below). The guides
 # phase takes ECO_GUIDES, which the route phase reads when it is set, and
 # optionally ECO_GUIDES_TCL, sourced ahead of its global route. The
 # route phase takes ECO_OUTPUT, ECO_REROUTE and ECO_CHECKPOINT, and
@@ -643,8 +644,22 @@ proc capacitance_violators {} {
     }
     return [lsort -unique $pins]
 }
+# ECO_REPAIR=edit keeps to the edit's own changes and the timing repair:
+# no SRAM output buffer and no repair_design. That serves a second round on
+# a base that this stage has repaired once. There repair_design finds again
+# the nets that it could not mend the first time, since it buffers on
+# Steiner estimates and their routes were detours (Run record: closure of
+# the routed base, section 23); it resized and buffered them again and
+# took a thousand nets back to the router.
+set repair_mode full
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) ne ""} {
+    set repair_mode $::env(ECO_REPAIR)
+}
+if {$repair_mode ni {full edit}} {
+    error "eco_route: unknown ECO_REPAIR $repair_mode"
+}
 set sram_outputs {}
-foreach pin_name [capacitance_violators] {
+foreach pin_name [expr {$repair_mode eq "full" ? [capacitance_violators] : {}}] {
     if {[regexp {/u_macro/dout[01]\[[0-9]+\]$} $pin_name]} {
         lappend sram_outputs $pin_name
     }
@@ -672,7 +687,9 @@ puts "eco_route: [llength $sram_outputs] SRAM outputs over their capacitance lim
 # The slew margin is 30%: with 20%, four pins of run base7c_eco ended up
 # to 4.2% over the limit after the stage's reroute and antenna rounds,
 # which come after the repair and add wire and diodes to its nets.
-repair_design -slew_margin 30 -cap_margin 20
+if {$repair_mode eq "full"} {
+    repair_design -slew_margin 30 -cap_margin 20
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max -digits 3
