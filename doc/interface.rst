@@ -414,7 +414,9 @@ Writing ``CONTROL.ARM`` = 1 arms the block. Pulse events are accepted from the
 next cycle, and the sample bus turns valid ``L`` cycles later. Writing
 ``CONTROL.ARM`` = 0 disarms it. In the cycle of the write, the event queue,
 the walk in progress, every emission queue, every head and every lane are
-cleared, and the bus carries zeros from ``L`` cycles later. Phase
+cleared, and the bus carries zeros from ``L`` cycles later. Each expired
+head that the disarm clears is counted in ``BUSY_DROPS`` or ``LATE_DROPS``,
+as its pop would have been, in the first cycle after the write. Phase
 accumulators, frequencies, tables and counters keep their values. A walk cut
 by a disarm has advanced the phase accumulators of the targets it had
 already reached.
@@ -444,16 +446,23 @@ address or resource. Each has a testbench run (specification, section 8).
 | Ring template or oscillator access  | Refused (section 6.3). Lanes own every read port then.   |
 | while armed or a lane is busy       |                                                          |
 +-------------------------------------+----------------------------------------------------------+
-| Append and pop on one queue in one  | Never in one cycle: a launch's pop goes first and the    |
-| cycle                               | append waits; an expired head's pop waits for the        |
-|                                     | append. An append to an empty queue loads the new head.  |
+| Append and pop on one queue in one  | Never in one cycle where the pop reads the queue memory: |
+| cycle                               | a launch's pop or an expired head's pop goes first and   |
+|                                     | the append waits, unless two appends wait or it is the   |
+|                                     | walk's last; then the oldest append goes ahead of an     |
+|                                     | expired head's pop. A pop that empties the queue meets   |
+|                                     | the append in one cycle, and the append loads the new    |
+|                                     | head.                                                    |
 +-------------------------------------+----------------------------------------------------------+
 | Append to a full queue              | Discarded; ``QUEUE_FULL[t]`` is set. Queued entries are  |
 |                                     | unchanged.                                               |
 +-------------------------------------+----------------------------------------------------------+
 | Refill read, append and launch read | A launch's pop (its info read and refill read) has       |
-| on the queue memories               | priority and the updater waits. An append has priority   |
-|                                     | over an expired head's pop, which is made later.         |
+| on the queue memories               | priority, then an expired head's pop (its refill read),  |
+|                                     | and the append waits. While two appends wait, or the     |
+|                                     | walk's last one waits, the oldest goes ahead of an       |
+|                                     | expired head's pop. The walk never waits for its appends |
+|                                     | (Specification, section 3.2).                            |
 +-------------------------------------+----------------------------------------------------------+
 | Two or more echoes due on the same  | All start at their due time while lanes are free, each   |
 | sample, or on adjacent samples      | at latency ``L``. Lanes are assigned in due-time order,  |
@@ -469,6 +478,8 @@ address or resource. Each has a testbench run (specification, section 8).
 | Pulse event during a walk           | Queued (two entries); a third is dropped and counted.    |
 +-------------------------------------+----------------------------------------------------------+
 | Disarm mid-echo or mid-walk         | Section 8: everything in flight is cleared at once.      |
+|                                     | Each expired head cleared is counted in ``BUSY_DROPS``   |
+|                                     | or ``LATE_DROPS`` as its pop would have been.            |
 +-------------------------------------+----------------------------------------------------------+
 | Time base load while armed          | Ignored.                                                 |
 +-------------------------------------+----------------------------------------------------------+

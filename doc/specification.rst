@@ -112,9 +112,15 @@ phase code index follows the pulse number, so at the 16-bit wrap from 65535
 to 0 the code restarts at index 0 unless the code length divides 65536.
 
 A walk of 32 targets takes two cycles a target plus the division and the
-code read, about 80 cycles, and must end within 96 cycles. An append waits
-only while the queue memories serve a launch's pop, which comes at most one
-cycle in two; an expired head's pop gives way to it (section 3.4).
+code read, about 80 cycles, and must end within 96 cycles. Appends wait in
+two registers, oldest first, while the queue memories serve a pop: a
+launch's pop, which comes at most one cycle in two, or an expired head's pop
+in any other cycle (section 3.4). While two appends wait, or the walk's last
+append waits alone, the oldest is urgent, and an expired head's pop that
+would read the queue memory gives way to it. The walk appends at most one
+target in two cycles, so a third append never arrives while two wait, the
+walk never stops for its appends, and its last append is taken at most three
+cycles after it would have been with no pop.
 
 3.3 Queues
 ----------
@@ -170,18 +176,21 @@ a selection cycle.
 
 An expired head never wins. In every cycle that picks no launch, the
 expired head of the lowest target is picked, and it is popped in the next
-cycle unless an append is waiting then; it then gives way and is picked
-again. Launches thus take the pops that follow selection cycles and expired
-heads the others, whatever the launches do. Where several heads expire in
-one cycle, one is popped in each cycle that no launch or append takes, the
-lowest target first, so that head loads stay at one a cycle. Its queue's
-next entry is a head four cycles after the pick, as after a launch. An
-expired head is counted when it is popped: in ``BUSY_DROPS`` if every lane
-was busy or reserved, after that cycle's grant, in its last start cycle
-(``d`` = 6), and in ``LATE_DROPS`` otherwise. A head that is loaded already
-expired (an entry appended after its last start cycle) is counted in
-``LATE_DROPS`` whatever the lanes are doing. A disarm clears an expired head
-that has not yet been popped without counting it. Comparisons are modular and valid because every
+cycle, ahead of a waiting append. It gives way only to an urgent append
+(section 3.2), and only when its pop would read its queue's
+next entry; a pop that empties its queue reads no memory and never gives
+way. A head that gives way is picked again. Launches thus take the pops
+that follow selection cycles and expired heads the others, whatever the
+launches do. Where several heads expire in one cycle, one is popped in each
+cycle that no launch takes, the lowest target first, so that head loads
+stay at one a cycle. Its queue's next entry is a head four cycles after the
+pick, as after a launch. An expired head is counted when it is popped: in
+``BUSY_DROPS`` if every lane was busy or reserved, after that cycle's grant,
+in its last start cycle (``d`` = 6), and in ``LATE_DROPS`` otherwise. A head
+that is loaded already expired (an entry appended after its last start
+cycle) is counted in ``LATE_DROPS`` whatever the lanes are doing. A disarm
+clears every head, and counts each expired head that it clears in the same
+way, all in the first cycle after the write. Comparisons are modular and valid because every
 pending due time lies within 2\ :sup:`31` samples of the counter: delays are
 below 2\ :sup:`24`, ``pulse_time`` lies within 2\ :sup:`24` of the counter,
 and disarming clears every queue.

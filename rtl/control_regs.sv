@@ -33,8 +33,8 @@ module control_regs #(
   input  logic              time_loaded,
   input  logic              walking,
   input  logic              pulse_drop,
-  input  logic              late_drop,
-  input  logic              busy_drop,
+  input  logic [5:0]        late_drops_add,
+  input  logic [5:0]        busy_drops_add,
   input  logic [31:0]       queue_full_set,
   input  logic              walk_done,
   input  logic [7:0]        walk_cycles,
@@ -198,7 +198,7 @@ module control_regs #(
 
   assign echo_start = |launch_valid;
 
-  assign bank_enable = xfer_valid | busy | echo_start | pulse_drop | late_drop | busy_drop
+  assign bank_enable = xfer_valid | busy | echo_start | pulse_drop | (|late_drops_add) | (|busy_drops_add)
                      | walk_done | (|queue_full_set) | (time_loaded & ~time_loaded_flag);
 
   clock_gate u_clock_gate (
@@ -221,6 +221,13 @@ module control_regs #(
       return base + 16'd1;
     end
     return base;
+  endfunction
+
+  // The same for a counter that can take several events in one cycle
+  function automatic logic [15:0] count_many(input logic [15:0] value, input logic clear, input logic [5:0] events);
+    logic [16:0] total;
+    total = (clear ? 17'd0 : {1'b0, value}) + {11'd0, events};
+    return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
   assign clear_mask = write_to(ADDRESS_QUEUE_FULL) ? xfer_wdata : 32'd0;
@@ -260,8 +267,8 @@ module control_regs #(
         walk_max <= walk_base;
       end
       pulse_drops    <= count(pulse_drops, write_to(ADDRESS_PULSE_DROPS), pulse_drop);
-      late_drops     <= count(late_drops, write_to(ADDRESS_LATE_DROPS), late_drop);
-      busy_drops     <= count(busy_drops, write_to(ADDRESS_BUSY_DROPS), busy_drop);
+      late_drops     <= count_many(late_drops, write_to(ADDRESS_LATE_DROPS), late_drops_add);
+      busy_drops     <= count_many(busy_drops, write_to(ADDRESS_BUSY_DROPS), busy_drops_add);
       access_refused <= count(access_refused, write_to(ADDRESS_ACCESS_REFUSED), refused);
       echo_starts    <= count(echo_starts, write_to(ADDRESS_ECHO_STARTS), echo_start);
       if (time_loaded) begin

@@ -17,6 +17,7 @@ module echo_queue (
   input  logic        pop_valid,
   input  logic        pop_launch,
   input  logic [4:0]  pop_target,
+  output logic        pop_refill,
 
   output logic        head_load_valid,
   output logic [4:0]  head_load_target,
@@ -77,7 +78,10 @@ module echo_queue (
   // The launch read of the info memory and the refill read of the due-time
   // memory both take priority over an append.
   assign qi_read = pop_valid && pop_launch;
-  assign qd_read = pop_valid && pop_count > 5'd1;
+  assign qd_read = pop_valid && pop_refill;
+
+  // A pop of the offered target would read the next entry's due time
+  assign pop_refill = pop_count > 5'd1;
 
   assign append_ready = !(qd_read || qi_read);
 

@@ -74,8 +74,8 @@ module echo_synth #(
   logic              time_loaded;
   logic              walking;
   logic              pulse_drop;
-  logic              late_drop;
-  logic              busy_drop;
+  logic [5:0]        late_drops_add;
+  logic [5:0]        busy_drops_add;
   logic [31:0]       queue_full_set;
   logic              walk_done;
   logic [7:0]        walk_cycles;
@@ -104,10 +104,12 @@ module echo_synth #(
   logic [15:0]       append_phase;
   logic [15:0]       append_gain;
   logic              append_ready;
+  logic              append_urgent;
 
   logic              pop_valid;
   logic              pop_launch;
   logic [4:0]        pop_target;
+  logic              pop_refill;
 
   logic              head_load_valid;
   logic [4:0]        head_load_target;
@@ -255,8 +257,8 @@ module echo_synth #(
     .time_loaded        (time_loaded),
     .walking            (walking),
     .pulse_drop         (pulse_drop),
-    .late_drop          (late_drop),
-    .busy_drop          (busy_drop),
+    .late_drops_add     (late_drops_add),
+    .busy_drops_add     (busy_drops_add),
     .queue_full_set     (queue_full_set),
     .walk_done          (walk_done),
     .walk_cycles        (walk_cycles),
@@ -345,6 +347,7 @@ module echo_synth #(
     .append_phase       (append_phase),
     .append_gain        (append_gain),
     .append_ready       (append_ready),
+    .append_urgent      (append_urgent),
     .walking            (walking),
     .walk_done          (walk_done),
     .walk_cycles        (walk_cycles)
@@ -386,6 +389,7 @@ module echo_synth #(
     .pop_valid        (pop_valid),
     .pop_launch       (pop_launch),
     .pop_target       (pop_target),
+    .pop_refill       (pop_refill),
     .head_load_valid  (head_load_valid),
     .head_load_target (head_load_target),
     .head_load_due    (head_load_due),
@@ -411,18 +415,19 @@ module echo_synth #(
     .test_mode        (test_mode),
     .armed            (armed),
     .sample_time      (sample_time),
-    .append_pending   (append_valid),
+    .append_urgent    (append_urgent),
     .head_load_valid  (head_load_valid),
     .head_load_target (head_load_target),
     .head_load_due    (head_load_due),
     .pop_valid        (pop_valid),
     .pop_launch       (pop_launch),
     .pop_target       (pop_target),
+    .pop_refill       (pop_refill),
     .lane_idle        (lane_idle),
     .launch_valid     (launch_valid),
     .launch_due       (launch_due),
-    .late_drop        (late_drop),
-    .busy_drop        (busy_drop)
+    .late_drops_add   (late_drops_add),
+    .busy_drops_add   (busy_drops_add)
   );
 
   // ===========================================================================

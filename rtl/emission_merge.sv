@@ -9,7 +9,7 @@ module emission_merge #(
   input  logic             armed,
   input  logic [31:0]      sample_time,
 
-  input  logic             append_pending,
+  input  logic             append_urgent,
 
   input  logic             head_load_valid,
   input  logic [4:0]       head_load_target,
@@ -18,13 +18,14 @@ module emission_merge #(
   output logic             pop_valid,
   output logic             pop_launch,
   output logic [4:0]       pop_target,
+  input  logic             pop_refill,
 
   input  logic [LANES-1:0] lane_idle,
   output logic [LANES-1:0] launch_valid,
   output logic [31:0]      launch_due,
 
-  output logic             late_drop,
-  output logic             busy_drop
+  output logic [5:0]       late_drops_add,
+  output logic [5:0]       busy_drops_add
 );
 
   localparam int HEADS  = 32;
@@ -84,6 +85,7 @@ module emission_merge #(
   logic [LANES-1:0]  launch_stage1;
   logic [LANES-1:0]  launch_stage2;
   logic [31:0]       launch_due_q;
+  logic              pop_drop;
 
   // ===========================================================================
   // Selection slot and window edge
@@ -91,8 +93,9 @@ module emission_merge #(
 
   // Selections are made in alternate cycles and a launch's pop follows in the
   // next cycle, so launches read the queue memories in at most one cycle in
-  // two. An expired head's pop takes any other cycle and gives way to a
-  // waiting append, so an append never waits more than one cycle.
+  // two. An expired head's pop takes any other cycle, ahead of an append,
+  // and gives way only to an urgent append (two waiting) when it reads the
+  // queue memory itself.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_slot <= 1'b0;
@@ -241,9 +244,10 @@ module emission_merge #(
     end
   end
 
-  // An expired head's pop gives way to an append that is waiting, which then
-  // never waits more than one cycle; the head is picked again.
-  assign pop_taken = pop_valid_q && (pop_launch_q || !append_pending);
+  // An expired head's pop that reads its queue's next entry gives way to an
+  // urgent append, and the head is picked again. A pop that empties its
+  // queue reads no memory and never gives way.
+  assign pop_taken = pop_valid_q && (pop_launch_q || !(append_urgent && pop_refill));
 
   always_ff @(posedge core_clk) begin
     if (pop_launch_q) begin
@@ -256,8 +260,14 @@ module emission_merge #(
   assign pop_target   = pop_target_q;
   assign launch_valid = armed ? launch_stage2 : '0;
   assign launch_due   = launch_due_q;
-  assign late_drop    = pop_valid && !pop_launch_q && !pop_busy_q;
-  assign busy_drop    = pop_valid && !pop_launch_q && pop_busy_q;
+  assign pop_drop     = pop_valid && !pop_launch_q;
+
+  // Every expired head is counted: when popped while armed, and all at once
+  // in the first cycle after a disarm, which clears them. A head that found
+  // every lane busy or reserved in its last start cycle counts as busy, any
+  // other as late.
+  assign late_drops_add = armed ? {5'd0, pop_drop && !pop_busy_q} : ones(head_stale & ~head_busy);
+  assign busy_drops_add = armed ? {5'd0, pop_drop && pop_busy_q}  : ones(head_stale & head_busy);
 
   // ===========================================================================
   // Head groups
@@ -369,11 +379,21 @@ module emission_merge #(
   end
 
   // ===========================================================================
-  // Pair numbering
+  // Pair numbering and head count
   // ===========================================================================
 
   function automatic int pair_index(input int low, input int high);
     return high * (high - 1) / 2 + low;
+  endfunction
+
+  // Number of heads set in a mask
+  function automatic logic [5:0] ones(input logic [HEADS-1:0] mask);
+    logic [5:0] total;
+    total = '0;
+    for (int k = 0; k < HEADS; k++) begin
+      total = total + 6'(mask[k]);
+    end
+    return total;
   endfunction
 
 endmodule

@@ -41,6 +41,7 @@ module target_updater (
   output logic [15:0] append_phase,
   output logic [15:0] append_gain,
   input  logic        append_ready,
+  output logic        append_urgent,
 
   output logic        walking,
   output logic        walk_done,
@@ -97,6 +98,12 @@ module target_updater (
   logic        step_return;
   logic        append_accept;
   logic        walk_last;
+  logic        walk_tail;
+
+  logic [1:0]  held_count;
+  logic [68:0] held_new;
+  logic [68:0] held_first;
+  logic [68:0] held_second;
 
   // ===========================================================================
   // Arbitration
@@ -201,13 +208,13 @@ module target_updater (
 
   assign step_return   = tag2_valid && tag2_kind == READ_STEP;
   assign append_accept = append_valid && append_ready;
-  assign walk_last     = append_accept
-                      && !dividing
+  assign walk_tail     = !dividing
                       && !code_pending
                       && !second_half
                       && !tag1_valid
                       && !tag2_valid
                       && pending == '0;
+  assign walk_last     = append_accept && held_count == 2'd1 && walk_tail;
 
   always_ff @(posedge updater_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,27 +323,42 @@ module target_updater (
   assign target_write_index    = walk_active ? tag2_target : state_addr[4:0];
   assign target_write_data     = walk_active ? {8'd0, phase_held + tt_rdata[31:16]} : state_wdata[23:0];
 
-  // The queue memories are read in at most one cycle of two, so an append
-  // is taken within two cycles and always before the next target's data.
+  // Appends wait in two registers, oldest first. A launch's pop takes the
+  // queue memories in at most one cycle of two and an expired head's pop
+  // any other cycle, so an append can wait behind both. While two appends
+  // wait, or the walk's last one waits alone, the oldest is urgent and an
+  // expired head's pop gives way to it (Specification, section 3.2).
+  // Appends come from the walk at most one in two cycles, and a launch
+  // never takes two cycles in a row, so a third never arrives while two
+  // wait, and the walk never stops for its appends.
+  assign held_new = {tag2_target, due, phase_held + code, tt_rdata[15:0]};
+
   always_ff @(posedge updater_clock or negedge rst_n) begin
     if (!rst_n) begin
-      append_valid <= 1'b0;
+      held_count <= '0;
     end else if (!armed) begin
-      append_valid <= 1'b0;
-    end else if (step_return) begin
-      append_valid <= 1'b1;
-    end else if (append_ready) begin
-      append_valid <= 1'b0;
+      held_count <= '0;
+    end else begin
+      held_count <= held_count + {1'b0, step_return} - {1'b0, append_accept};
     end
   end
 
   always_ff @(posedge updater_clock) begin
-    if (step_return) begin
-      append_target <= tag2_target;
-      append_due    <= due;
-      append_phase  <= phase_held + code;
-      append_gain   <= tt_rdata[15:0];
+    if (append_accept && held_count == 2'd2) begin
+      held_first <= held_second;
+    end else if (step_return && (held_count == 2'd0 || append_accept)) begin
+      held_first <= held_new;
+    end
+    if (step_return && held_count != 2'd0 && !(held_count == 2'd1 && append_accept)) begin
+      held_second <= held_new;
     end
   end
+
+  assign append_valid  = held_count != 2'd0;
+  assign append_urgent = held_count == 2'd2 || (held_count == 2'd1 && walk_tail);
+  assign append_target = held_first[68:64];
+  assign append_due    = held_first[63:32];
+  assign append_phase  = held_first[31:16];
+  assign append_gain   = held_first[15:0];
 
 endmodule

@@ -16,8 +16,8 @@ module updater_invariant #(
   input  logic [31:0] xfer_wdata,
   input  logic        time_loaded,
   input  logic        pulse_drop,
-  input  logic        late_drop,
-  input  logic        busy_drop,
+  input  logic [5:0]  late_drops_add,
+  input  logic [5:0]  busy_drops_add,
   input  logic [31:0] queue_full_set,
   input  logic [3:0]  launch_valid,
   input  logic [3:0]  lane_idle,
@@ -73,6 +73,7 @@ module updater_invariant #(
   logic [31:0] append_due;
   logic [15:0] append_phase;
   logic [15:0] append_gain;
+  logic        append_urgent;
   logic        walking;
   logic        walk_done;
   logic [7:0]  walk_cycles;

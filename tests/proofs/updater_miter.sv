@@ -14,8 +14,8 @@ module updater_miter (
   input logic [31:0] xfer_wdata,
   input logic time_loaded,
   input logic pulse_drop,
-  input logic late_drop,
-  input logic busy_drop,
+  input logic [5:0] late_drops_add,
+  input logic [5:0] busy_drops_add,
   input logic [31:0] queue_full_set,
   input logic [3:0] launch_valid,
   input logic [3:0] lane_idle,
@@ -66,6 +66,7 @@ module updater_miter (
   logic [31:0] append_due_a;
   logic [15:0] append_phase_a;
   logic [15:0] append_gain_a;
+  logic append_urgent_a;
   logic walking_a;
   logic walk_done_a;
   logic [7:0] walk_cycles_a;
@@ -106,6 +107,7 @@ module updater_miter (
   logic [31:0] append_due_b;
   logic [15:0] append_phase_b;
   logic [15:0] append_gain_b;
+  logic append_urgent_b;
   logic walking_b;
   logic walk_done_b;
   logic [7:0] walk_cycles_b;
@@ -116,7 +118,7 @@ module updater_miter (
     .template_length_m1(template_length_m1_a), .state_req(state_req_a),
     .state_write(state_write_a), .state_addr(state_addr_a), .state_wdata(state_wdata_a),
     .state_ack(state_ack_a), .state_rdata(state_rdata_a), .time_loaded(time_loaded),
-    .walking(walking_a), .pulse_drop(pulse_drop), .late_drop(late_drop), .busy_drop(busy_drop),
+    .walking(walking_a), .pulse_drop(pulse_drop), .late_drops_add(late_drops_add), .busy_drops_add(busy_drops_add),
     .queue_full_set(queue_full_set), .walk_done(walk_done_a), .walk_cycles(walk_cycles_a),
     .launch_valid(launch_valid), .lane_idle(lane_idle),
     .tp_read(tp_read_a), .tp_write(tp_write_a), .tp_addr(tp_addr_a), .tp_wdata(tp_wdata_a),
@@ -133,7 +135,7 @@ module updater_miter (
     .target_read_index(target_read_index_a), .target_read_freq_port(target_read_freq_port_a),
     .target_read_freq(target_read_freq), .target_read_phase(target_read_phase),
     .append_valid(append_valid_a), .append_target(append_target_a), .append_due(append_due_a),
-    .append_phase(append_phase_a), .append_gain(append_gain_a), .append_ready(append_ready),
+    .append_phase(append_phase_a), .append_gain(append_gain_a), .append_ready(append_ready), .append_urgent(append_urgent_a),
     .walking(walking_a), .walk_done(walk_done_a), .walk_cycles(walk_cycles_a));
   control_regs regs_b (.core_clk(core_clk), .rst_n(rst_n), .test_mode(test_mode),
     .xfer_valid(xfer_valid), .xfer_read(xfer_read), .xfer_addr(xfer_addr), .xfer_wdata(xfer_wdata),
@@ -142,7 +144,7 @@ module updater_miter (
     .template_length_m1(template_length_m1_b), .state_req(state_req_b),
     .state_write(state_write_b), .state_addr(state_addr_b), .state_wdata(state_wdata_b),
     .state_ack(state_ack_b), .state_rdata(state_rdata_b), .time_loaded(time_loaded),
-    .walking(walking_b), .pulse_drop(pulse_drop), .late_drop(late_drop), .busy_drop(busy_drop),
+    .walking(walking_b), .pulse_drop(pulse_drop), .late_drops_add(late_drops_add), .busy_drops_add(busy_drops_add),
     .queue_full_set(queue_full_set), .walk_done(walk_done_b), .walk_cycles(walk_cycles_b),
     .launch_valid(launch_valid), .lane_idle(lane_idle),
     .tp_read(tp_read_b), .tp_write(tp_write_b), .tp_addr(tp_addr_b), .tp_wdata(tp_wdata_b),
@@ -159,7 +161,7 @@ module updater_miter (
     .target_read_index(target_read_index_b), .target_read_freq_port(target_read_freq_port_b),
     .target_read_freq(target_read_freq), .target_read_phase(target_read_phase),
     .append_valid(append_valid_b), .append_target(append_target_b), .append_due(append_due_b),
-    .append_phase(append_phase_b), .append_gain(append_gain_b), .append_ready(append_ready),
+    .append_phase(append_phase_b), .append_gain(append_gain_b), .append_ready(append_ready), .append_urgent(append_urgent_b),
     .walking(walking_b), .walk_done(walk_done_b), .walk_cycles(walk_cycles_b));
 
   // The clock is an input that toggles at every solver step. Reset is held
@@ -206,6 +208,7 @@ module updater_miter (
     assert (append_due_a == append_due_b);
     assert (append_phase_a == append_phase_b);
     assert (append_gain_a == append_gain_b);
+    assert (append_urgent_a == append_urgent_b);
     assert (walking_a == walking_b);
     assert (walk_done_a == walk_done_b);
     assert (walk_cycles_a == walk_cycles_b);
