@@ -583,10 +583,15 @@ module echo_synth_tb;
                      op[111:96], value, op[95:64], op[31:0]));
   endtask
 
+  // Walk limit (echo_synth specification, section 3.2)
+  localparam int WALK_LIMIT = 96;
+
   task automatic do_walk_figure();
     logic [31:0] value;
     ring_read(16'h0006, value);
     if (value[7:0] == 0) fail("WALK_MAX is zero after a walk");
+    if (int'(value[7:0]) > WALK_LIMIT)
+      fail($sformatf("WALK_MAX is %0d, over the walk limit of %0d cycles", value[7:0], WALK_LIMIT));
     if (int'(value[7:0]) > walk_figure) walk_figure = int'(value[7:0]);
   endtask
 
@@ -847,6 +852,7 @@ module echo_synth_tb;
     if (status != ST_DONE) fail({"timed disarm answered ", status_name(status)});
     if (landing < aim || landing > aim + span)
       fail($sformatf("timed disarm carried out at %0d, outside %0d to %0d", landing, aim, aim + span));
+    $display("timed disarm carried out at %0d (%0d to %0d)", landing, aim, aim + span);
     valid_allowed = 1'b0;
   endtask
 

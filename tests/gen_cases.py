@@ -619,6 +619,8 @@ def exhaust(lanes, indices):
 
     expired_head_ties(s)
     expired_before_disarm(s, lanes)
+    expired_head_appends(s, lanes)
+    disarm_counts_expired(s, lanes)
     finish_run(s, s.block_start + s.cost + 20)
     return s
 
@@ -696,6 +698,137 @@ def expired_before_disarm(s, lanes):
     s.read(m.BUSY_DROPS, len(victims))
     s.read(m.LATE_DROPS)
     s.read(m.ECHO_STARTS)
+
+
+# Targets of the expired-head case with a walk appending. The players hold
+# every lane, and the takers (target and delay offset) launch as they free.
+APPEND_DELAY   = 320
+APPEND_PLAYERS = (0, 1, 2, 3)
+APPEND_HEAD    = 31
+APPEND_TAKERS  = ((13, 30), (17, 31), (21, 33))
+APPEND_FAR     = 6000
+APPEND_LEADS   = ((40, 39), (41, 38))
+
+
+def expired_head_appends(s, lanes):
+    """An expired head is popped while a walk appends in every second cycle.
+
+    The players' first echoes hold every lane up to D - 5, so the head's
+    first echo (due D) expires with every lane busy, and the players'
+    second echoes are dropped as busy too. A third event is presented
+    about 40 cycles before D, and its walk of 32 targets appends in every
+    second cycle across D. The lanes free at D - 4 and the takers' first
+    echoes launch in the selection cycles. The expired head must still be
+    popped at once, so that the head's second echo (due D + 8) is a head
+    in time for the selection at D or D + 1 and plays, and the takers'
+    second echoes are dropped with every lane busy. A pop that gives way
+    to every append leaves the second echo to expire behind the launches.
+
+    One arm plays four copies: the head due on either parity and the third
+    event moved by one cycle, so that its appends meet either parity of the
+    selection cycles whichever the arm gave. A second arm moves the third
+    event by two more cycles.
+    """
+    players = list(APPEND_PLAYERS[:lanes])
+    takers = dict(APPEND_TAKERS[:lanes - 1])
+    delays = {t: APPEND_FAR + 40 * t for t in range(32)}
+    delays.update({t: APPEND_DELAY for t in players})
+    delays[APPEND_HEAD] = APPEND_DELAY + 24
+    delays.update({t: APPEND_DELAY + offset for t, offset in takers.items()})
+    for t, delay in delays.items():
+        s.write(m.TABLE + 2 * t, delay)
+    for t in players + [APPEND_HEAD] + list(takers):
+        s.write(m.TABLE + 2 * t + 1, 1300 + 150 * t)
+    s.write(m.TEMPLATE_LENGTH, HEAD_LENGTH - 1)
+    s.write(m.TARGET_ENABLE, 0xFFFFFFFF)
+    number = 740
+    for leads in APPEND_LEADS:
+        s.arm()
+        first = s.after(100)
+        for lead in leads:
+            for parity in range(2):
+                for address in (m.LATE_DROPS, m.BUSY_DROPS):
+                    s.write(address, 0)
+                mark = s.after() + LANDING + 10
+                pulse = mark + (parity - (mark - first)) % 2
+                s.pulse(pulse, number)
+                s.pulse(pulse + 17, number + 1, pulse_time=pulse - LAG + HEAD_SECOND)
+                due = pulse - LAG + APPEND_DELAY + 24
+                s.pulse(due - lead, number + 2)
+                number += 3
+                s.at(due + 20)
+                played = [e.due for e in s.model.settled(due + 20, due + 20).echoes
+                          if e.target == APPEND_HEAD]
+                if due + HEAD_SECOND not in played:
+                    raise ValueError("the model does not play the head's second echo")
+                late = s.model.read(m.LATE_DROPS, due + 20, due + 20)
+                busy = s.model.read(m.BUSY_DROPS, due + 20, due + 20)
+                if late != 0 or busy != 2 * lanes:
+                    raise ValueError(f"the model drops {late} late and {busy} busy")
+                s.read(m.LATE_DROPS, 0)
+                s.read(m.BUSY_DROPS, 2 * lanes)
+                s.walk_figure()
+                s.after()
+                s.at(due + 420)
+        s.disarm()
+
+
+# Expired heads that a disarm clears, and the disarm times after their expiry
+CLEARED_VICTIMS = tuple(range(16, 28))
+CLEARED_AIMS    = (1, 2, 3, 4)
+CLEARED_LEADS   = (None, 40, 41)
+
+
+def disarm_counts_expired(s, lanes):
+    """Expired heads that a disarm clears before their pops are counted.
+
+    Twelve heads reach their last start cycle together with every lane
+    busy and expire at S. They are picked one a cycle from S, and the
+    disarm is carried out from S + 1 to S + 7, in the cycle of a pick and
+    of a pop, with heads still waiting behind it. In two more copies of
+    each disarm time a walk of 32 targets appends in every second cycle
+    across S, its event moved by one cycle between them, so that a pop
+    that gives way to an append falls in the cycle of the disarm. Every one
+    of the twelve is counted in BUSY_DROPS, including those that the disarm
+    clears before their pop.
+    """
+    players = list(range(lanes))
+    victims = list(CLEARED_VICTIMS)
+    delays = {t: APPEND_FAR + 40 * t for t in range(32)}
+    delays.update({t: HEAD_DELAY for t in players})
+    delays.update({t: HEAD_DELAY + HEAD_LENGTH for t in victims})
+    for t, delay in delays.items():
+        s.write(m.TABLE + 2 * t, delay)
+    for t in players + victims:
+        s.write(m.TABLE + 2 * t + 1, 1100 + 130 * t)
+    number = 780
+    for aim in CLEARED_AIMS:
+        for lead in CLEARED_LEADS:
+            walked = lead is not None
+            enable = 0xFFFFFFFF if walked else sum(1 << t for t in players + victims)
+            s.write(m.TARGET_ENABLE, enable)
+            for address in (m.LATE_DROPS, m.BUSY_DROPS):
+                s.write(address, 0)
+            s.arm()
+            start = s.after(10) + LANDING + 10
+            s.pulse(start, number)
+            due = start - LAG + HEAD_DELAY
+            expiry = due + HEAD_LENGTH - (m.EXPIRY - 1)
+            if walked:
+                s.pulse(expiry - lead, number + 1)
+            number += 2
+            s.at(expiry - 40)
+            s.disarm_at(expiry + aim)
+            mark = s.after()
+            if s.model.read(m.BUSY_DROPS, mark, mark) != len(victims):
+                raise ValueError("the model does not count every expired head cleared by the disarm")
+            s.read(m.BUSY_DROPS, len(victims))
+            s.read(m.LATE_DROPS, 0)
+            if walked:
+                # The walk was cut, so the accumulators it reached are
+                # written again before any later walk.
+                for t in range(32):
+                    s.write(m.TARGET_PHASE + t, 0)
 
 
 TIE_ROUNDS = 24
