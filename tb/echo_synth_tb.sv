@@ -10,7 +10,7 @@ module echo_synth_tb;
 
   localparam int OPS_SIZE     = 16384;
   localparam int SAMPLES_SIZE = 65536;
-  localparam int ECHOES_SIZE  = 4096;
+  localparam int ECHOES_SIZE  = 8192;
   localparam int NODE         = 5;
 
   localparam logic [1:0] ST_DONE    = 2'b01;

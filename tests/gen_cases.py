@@ -621,6 +621,7 @@ def exhaust(lanes, indices):
     expired_before_disarm(s, lanes)
     expired_head_appends(s, lanes)
     disarm_counts_expired(s, lanes)
+    urgent_walk_tail(s, lanes)
     finish_run(s, s.block_start + s.cost + 20)
     return s
 
@@ -829,6 +830,92 @@ def disarm_counts_expired(s, lanes):
                 # written again before any later walk.
                 for t in range(32):
                     s.write(m.TARGET_PHASE + t, 0)
+
+
+# Targets of the case in which the walk's last appends wait behind pops. The
+# expired heads are popped in target order, the takers (target and delay
+# offset) launch as the lanes free, and the last two targets of the walk
+# play after the takers.
+URGENT_HEADS  = (24, 25, 26)
+URGENT_TAKERS = ((13, 30), (17, 31), (21, 33), (22, 34))
+URGENT_TAIL   = ((30, 140), (31, 141))
+URGENT_SECOND = 80
+URGENT_LEADS  = ((81, 80), (79, 78))
+URGENT_BUSY   = 3 * len(URGENT_HEADS)
+
+
+def urgent_walk_tail(s, lanes):
+    """The walk's last appends wait behind a launch's pop and expired heads' pops.
+
+    The players' first echoes hold every lane up to D - 5, so the first
+    echoes of three heads (due D) expire together with every lane busy, and
+    each head's queue holds a further entry. From D - 4 the expired heads
+    are popped one a cycle in target order, and the takers launch in the
+    selection cycles in between. A third event is presented 78 to 81 cycles
+    before D, so that its walk of 32 targets first offers its next to last
+    append at D - 5 to D - 2, one cycle later for each cycle less of lead.
+    Where pops take both cycles in which that append is offered, both
+    appends wait, and the oldest goes ahead of the next expired head's pop,
+    which is picked again. The last append then waits alone behind a
+    launch's pop and goes ahead of that head's pop in turn. Where only the
+    last append waits, it goes ahead of an expired head's pop alone.
+
+    Every entry of the walk must be appended exactly once, so no queue is
+    full and the last two targets play once for each pulse, with no late
+    drop, and every expired head is popped and counted once, in BUSY_DROPS
+    (three heads in each of the three pulses), while the entries behind
+    them play as the model predicts. One arm plays four copies: two leads
+    of the third event, each with the heads due on either parity, so that
+    the pops meet either parity of the selection cycles. A second arm takes
+    the other two leads.
+    """
+    players = list(range(lanes))
+    takers = dict(URGENT_TAKERS[:lanes])
+    tail = dict(URGENT_TAIL)
+    heads = list(URGENT_HEADS)
+    delays = {t: APPEND_FAR + 40 * t for t in range(32)}
+    delays.update({t: APPEND_DELAY for t in players})
+    delays.update({t: APPEND_DELAY + 24 for t in heads})
+    delays.update({t: APPEND_DELAY + offset for t, offset in takers.items()})
+    delays.update({t: APPEND_DELAY + offset for t, offset in tail.items()})
+    for t, delay in delays.items():
+        s.write(m.TABLE + 2 * t, delay)
+    for t in players + heads + list(takers) + list(tail):
+        s.write(m.TABLE + 2 * t + 1, 1400 + 110 * t)
+    s.write(m.TEMPLATE_LENGTH, HEAD_LENGTH - 1)
+    s.write(m.TARGET_ENABLE, 0xFFFFFFFF)
+    number = 820
+    for leads in URGENT_LEADS:
+        s.arm()
+        first = s.after(100)
+        for lead in leads:
+            for parity in range(2):
+                for address in (m.LATE_DROPS, m.BUSY_DROPS, m.ECHO_STARTS, m.WALK_MAX):
+                    s.write(address, 0)
+                mark = s.after() + LANDING + 10
+                pulse = mark + (parity - (mark - first)) % 2
+                s.pulse(pulse, number)
+                s.pulse(pulse + 17, number + 1, pulse_time=pulse - LAG + URGENT_SECOND)
+                due = pulse - LAG + APPEND_DELAY + 24
+                s.pulse(due - lead, number + 2)
+                number += 3
+                end = due + 420
+                s.at(end)
+                played = [e.due for e in s.model.settled(end, end).echoes
+                          if e.target in tail and e.due > pulse]
+                if len(played) != 3 * len(tail):
+                    raise ValueError("the model does not play the last targets of every walk")
+                late = s.model.read(m.LATE_DROPS, end, end)
+                busy = s.model.read(m.BUSY_DROPS, end, end)
+                full = s.model.read(m.QUEUE_FULL, end, end)
+                if late != 0 or busy != URGENT_BUSY or full != 0:
+                    raise ValueError(f"the model drops {late} late and {busy} busy, queues full {full:#x}")
+                s.read(m.LATE_DROPS, 0)
+                s.read(m.BUSY_DROPS, URGENT_BUSY)
+                s.read(m.ECHO_STARTS)
+                s.read(m.QUEUE_FULL, 0)
+                s.walk_figure()
+        s.disarm()
 
 
 TIE_ROUNDS = 24
