@@ -541,7 +541,12 @@ below, each under a watchdog.
 +----------------+----------------------------------------------------------------+
 | exhaust        | More coincident echoes than lanes; late entries; every pair of |
 |                | targets tied for the last lane, heads loaded in either order;  |
-|                | 32 heads expiring together with every lane busy                |
+|                | 32 heads expiring together with every lane busy; an expired    |
+|                | head followed by a tie, an expired head while a walk appends   |
+|                | and launches take the selection cycles, in either phase; heads |
+|                | expired with every lane busy and a disarm on a pick, a pop or  |
+|                | heads still waiting; expired heads giving way to urgent        |
+|                | appends at a walk's end; walks at most 96 cycles               |
 +----------------+----------------------------------------------------------------+
 | walk_writes    | Ring writes swept across a walk with 1, 2 and 32 targets (R4)  |
 +----------------+----------------------------------------------------------------+

@@ -176,3 +176,98 @@ Weaknesses left:
 * During a walk that appends in one parity of cycles while launches take
   the other, expired heads wait for the walk to end before they are
   popped.
+
+6 Expired heads behind a walk's appends, and a disarm among expired heads
+=========================================================================
+
+Two cases worked cycle by cycle against the specification showed that the
+mend of section 5 left the expired-head fault in two forms (RTL of commit
+``964e888``):
+
++-------------------------------------+-------------------------------------+------------------------------------+
+| Fault                               | Cause                               | Mend (commit ``9a85817``)          |
++=====================================+=====================================+====================================+
+| While a walk appended in every      | An expired head's pop gave way to   | The pop goes ahead of a waiting    |
+| second cycle and launches took the  | any waiting append                  | append. Appends wait in two        |
+| selection cycles, an expired head   | (``pop_taken = pop_valid_q &&       | registers in the updater, oldest   |
+| gave way in every cycle left to it, | (pop_launch_q || !append_pending)``)| first; an append is urgent while   |
+| so its queue's next entry became a  |                                     | two wait or while the walk's last  |
+| head already expired and was        |                                     | waits alone, and only then does an |
+| counted late, and a later target's  |                                     | expired head's pop give way, and   |
+| echo played in its place            |                                     | only if it reads the queue memory  |
+|                                     |                                     | (specification, sections 3.2, 3.4) |
++-------------------------------------+-------------------------------------+------------------------------------+
+| A disarm cleared expired heads that | Drops were counted only from a pop  | The merge counts every expired     |
+| had not been popped without         | made while armed                    | head that a disarm clears, busy or |
+| counting them                       |                                     | late as its pop would have been,   |
+|                                     |                                     | in the first cycle after the       |
+|                                     |                                     | write; the two counters take up to |
+|                                     |                                     | 32 events a cycle                  |
++-------------------------------------+-------------------------------------+------------------------------------+
+
+Why an urgent append still goes first. Port 0 of each queue memory serves
+a launch's pop (at most one cycle in two), an expired head's pop with its
+refill read, and an append (at most one cycle in two during a walk). While
+launches and a walk both run at their full rate, the port has no cycle
+left, so either expired heads or the walk must wait. The walk's limit of
+96 cycles is a requirement, so the walk keeps one cycle in two when two
+appends wait; the walk then never stops, and its last append is taken at
+most three cycles after it would have been with no pop. The second port
+of each queue memory faces the die's edge (``u_queue_due`` north,
+``u_queue_info`` south), away from the logic, so it was not used.
+
+Tests (commit ``1664eb4``), both in the ``exhaust`` run at three and four
+lanes:
+
+* ``expired_head_appends``: players hold every lane, target 31's first
+  echo expires while a third event's walk appends in every second cycle
+  and launches take the selection cycles; eight copies move the event by
+  a cycle against either selection phase. Each checks that the head's
+  second echo plays on its due sample, ``LATE_DROPS`` 0 and
+  ``BUSY_DROPS`` twice the lane count. On ``f53f612`` (RTL of ``964e888``)
+  ``BENCH FAIL: sample at 322041 is (252476, 226139), expected (577298,
+  226139)``, the first sample of the head's second echo; with failures not
+  stopping the run, 2 of 8 copies fail at each lane count (three lanes:
+  ``LATE_DROPS`` 1 for 0 and ``BUSY_DROPS`` 5 for 6).
+* ``disarm_counts_expired``: twelve heads expire together with every lane
+  busy, and a timed disarm lands one to seven cycles later, on a pick, a
+  pop or heads still waiting, with and without a walk; ``BUSY_DROPS``
+  must be 12. Before the mend all 12 copies fail at each lane count
+  (``read of 000a gave 00000000, expected 0000000c``).
+* The bench's walk figure now fails over 96 cycles.
+
+On ``9a85817``: ``signoff run ... --only lock,design,bench,coverage,mutants``
+passes, 16 of 16 bench items, lines 99.7%, branches 98.2%, mutants 28 of
+30 and 19 of 20, largest walk 77 cycles. The four-lane runs were made on a
+four-lane copy of the RTL outside the repository.
+
+Weaknesses left:
+
+* The first two cases left a mutant alive, ``held_count == 2'd1`` of
+  ``walk_last`` stuck at 1 (mutant 108), which ends a walk while an
+  append still waits; with the updater's clock gate then closed, the last
+  append stays offered and is taken again and again. A third case,
+  ``urgent_walk_tail`` (commit below), has three expired heads whose
+  queues hold further entries pop one a cycle while takers launch in the
+  selection cycles, as the walk's last two appends arrive four leads and
+  both parities apart: heads give way to urgent appends 16 times over its
+  eight copies, and every echo, ``BUSY_DROPS`` 9, ``LATE_DROPS`` 0 and
+  ``QUEUE_FULL`` 0 are checked. On a copy of the RTL with the mutant it
+  fails at both lane counts (target 31's entry plays more than once:
+  ``BENCH FAIL: sample at 356065 is (769419, 79309), expected (506832,
+  79309)``); on the RTL it passes. With it, ``--only
+  lock,design,bench,coverage,mutants`` passes with lines 99.7%, branches
+  98.5%, mutants 29 of 30 and 20 of 20, the survivor 22 as before. The
+  case rests on this RTL's walk offering its last append 76 cycles after
+  the take; a faster or slower walk could move it off the urgent path
+  with nothing failing, since the bench cannot see a pop give way.
+* The bench's run time under load rose to 38.1 s of the 40 s that the
+  sign-off allows (``exhaust`` 13.7 s).
+* Where a timed disarm lands is set by the ring clock within four cycles;
+  the bench prints each landing but cannot see that a pop gave way in the
+  disarm's cycle, so a change to earlier operations can move the case.
+* No disarm lands in the expiry cycle itself: the reference model clears a
+  disarm before that cycle's pops and counts a head one cycle earlier than
+  the block, so there the two differ.
+* The reference model still pops every expired head in one step and
+  judges the drop at ``d`` = 5 (section 5).

@@ -7,10 +7,11 @@ replicas onto a 24-bit I/Q sample bus, one sample per 12.0 ns cycle. It is one
 flat sky130hd block with seven SRAM macros, configured over a 25 MHz register
 ring.
 
-![Routed layout of run base8_eco](doc/images/routed.png)
+![Routed layout of run base8_eco2](doc/images/routed.png)
 
-The picture is the routed layout of the current base, run `base8_eco`,
-drawn by `make layout-image VARIANT=base8` with
+The picture is the routed layout of run `base8_eco2`, the last base
+routed, whose RTL precedes the last mend (see Status), drawn by
+`make layout-image VARIANT=base8` with
 `flow/scripts/layout_image.tcl`:
 seven SRAMs round the logic band, the target table upright in the west
 column, and the south channel, which carries the clock's trunk, free of
@@ -26,38 +27,39 @@ recorded in `runs/`.
 
 The block is **not signed off**: no run has ended `SIGNOFF PASS`.
 
-**Current RTL (commit 964e888).** Three faults of the RTL behind the
-earlier base were mended (*Run record: RTL changes after the base*,
-section 5): an expired head no longer holds its queue while launches take
-the selection cycles, a completed read stays complete while a later write
-is in flight, and neither one-domain reset can replay a transfer in
-whichever order its two crossing paths arrive. Each has a test that fails
-on the RTL before the mend (commit db32a12) and passes on this one: the
+**Current RTL (commit 9a85817).** Four faults of the RTL behind the
+earlier bases were mended (*Run record: RTL changes after the base*,
+sections 5 and 6): an expired head no longer holds its queue while
+launches take the selection cycles or while a walk appends, a disarm
+counts every expired head that it clears, a completed read stays complete
+while a later write is in flight, and neither one-domain reset can replay
+a transfer in whichever order its two crossing paths arrive. Each has a
+test that fails on the RTL before its mend and passes on this one: the
 `exhaust` and `ring_reset` runs of the bench, and `make reset-order`.
 Every bench run, coverage and the mutant bars pass on it.
 
-**Current base, run `base8_eco`: not signed off.** `make final
-VARIANT=base8 THREADS=12` on the current RTL (flow of commit 964e888;
-route stage resumed from its saved detailed route at commit 5e57e0e)
-routed to no marker with two antenna rounds; its detailed route took 4 h
-29 min, held by the crowded band over the south macros (*Run record:
-closure of the routed base*, section 21). `make eco VARIANT=base8`
-buffered 4 SRAM data outputs at the pin, repaired 464 slew, 8
-capacitance and 1 fanout violations and 7 hold endpoints, and rerouted
-1,223 nets to no marker and no antenna net in 2 h 33 min (section 22).
-Extracted in the flow's constraints after the stage: setup +0.675 ns at
-ss, hold +0.053 ns at ff. Its `signoff run --record` (directory
-`build/signoff/base8_eco_rec`, not committed; its figures in
-`runs/signoff.csv`) ended **SIGNOFF FAIL** with 27 checks passing,
-slack (48 of 48 items), DRC and LVS among them; electrical was open (27 slew pins at ss, worst
-1.252 ns in the target table, and `u_sincos_b/u_macro/dout0[29]` at
-37.07 fF against 27.56 fF although buffered at the pin; listed in
-`signoff/pending`, now with these figures) and **clocks failed**: 5 of
-6,695 clock pins over the 150 ps slew limit at tt, worst 196.48 ps at
-`u_sincos_b/p0_rdata[27]`'s flop. The clock miss is not listed as
-pending; it needs a clock-net repair on this database, which has not been
-run. The figures in the table below are those of the earlier base and of
-its RTL, except where a row names the current RTL.
+**Layout of the current RTL: in progress, not signed off.** Run `base9`
+(`make final VARIANT=base9 THREADS=12`, flow of commit 9a85817) stopped
+in global routing with 24 gcells one track over (GRT-0116) in the band
+over `u_sincos_b`'s north face, where base8's late markers and detoured
+nets were. The floorplan now keeps that strip's placement to half its
+sites, and run `base10` was started from it (*Run record: closure of the
+routed base*, section 24). Its route, the ECO stage, sign-off, stepping B
+and the hand-off views are still to be run.
+
+**Run `base8_eco`, the layout of the RTL before the last mend** (RTL of
+commit 964e888): routed to no marker, ECO stage with 1,223 nets rerouted;
+its `signoff run --record` ended **SIGNOFF FAIL** with 27 checks passing,
+slack (48 of 48 items), DRC and LVS among them, clocks failing on 5 clock
+pins over 150 ps at tt (worst 196.48 ps) and electrical open (27 slew pins
+at ss, one SRAM output at 37.07 fF); figures in `runs/signoff.csv`
+(sections 21 and 22). A second ECO round with hand edits, `make eco2
+VARIANT=base8` (run `base8_eco2`, section 23), cleared every slew pin;
+the clock pins stayed over at 159.79 ps after the leaf's legalization and
+reroute, and the SRAM output at 37.1 fF, whose route the global router
+takes 144 um round the macro's face for a 40 um span. The causes found
+there are met at the floorplan of the current layout. These layouts hold
+the RTL before the last mend and are not bases to sign off.
 
 **Earlier base, run `base7c_eco`** (RTL of commit db32a12, flow of
 commit 090135f). Its recorded `signoff run` ended **SIGNOFF OPEN** with
@@ -73,6 +75,9 @@ current base. The scripts of stepping B's ECO (`eco/sample_bus.tcl`,
 `eco/sample_bus_guides.tcl`) start from the signed base's database and
 apply to it unchanged; they were last run as trials on base7b's database
 (commit 446c69f's flow; *Run record: post-route ECO stage*, section 7).
+`make eco2` runs a second ECO round with a base's own hand edits
+(`eco/edits/VARIANT.tcl`, as `eco/edits/base8.tcl`); where a base has
+them, its signed layout is that round's variant.
 
 Figures that rest on an SRAM view are estimates: the SRAMs have typical
 views only, which stand in at ss and ff with a 10% derate, and the IR
@@ -93,7 +98,7 @@ lock,design,bench,coverage,mutants` on the current RTL.
 | Largest walk, 32 targets | at most 96 cycles | 77 cycles | current RTL, bench, all runs |
 | Echo latency, every run | at most 12, one value | 10 in every run | current RTL, bench, all runs |
 | Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | current RTL, bench `workload` |
-| Line and branch coverage | at least 90% | 99.7% lines, 98.4% branches | current RTL, `make check` |
+| Line and branch coverage | at least 90% | 99.7% lines, 98.5% branches | current RTL, `make check` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30 (28 by the design's own bench), 20 of 20; survivor 22 proven equivalent (`make proofs`) | current RTL, `make check` |
 | Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
 | Region density | below 65% | 83.1% densest 100 um region on the routed layout, 51 over (utilization script by hand); base7b 79.2%, 45 over; 72.2% at placement, 23 over | `base7c_eco` |
