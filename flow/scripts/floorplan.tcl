@@ -144,3 +144,22 @@ if {$channel_east - $channel_west < $strip_limit} {
     error "floorplan: the south channel is [expr {($channel_east - $channel_west) / $dbu}] um wide, a strip"
 }
 row_blockage $channel_west [$core yMin] $channel_east $channel_top
+
+# -----------------------------------------------------------------------------
+# Band edge over u_sincos_b
+# -----------------------------------------------------------------------------
+
+# The north face of u_sincos_b carries its port-0 pins, and every read and
+# write net of the table escapes through the band's first 90 um above it.
+# Placed at the band's density, that strip ended global routing on run
+# base9 with 24 gcells one track over at x 848 to 1,228 um, y 407 to 503 um
+# (GRT-0116), and on base8 it held the late markers of detailed routing and
+# the detoured nets that broke the slew limit (Run record: closure of the
+# routed base, sections 21, 23 and 24). Placement takes at most half of the
+# strip's sites.
+set edge_bottom [$box_of_south(u_sincos_b) yMax]
+set edge_top    [expr {$edge_bottom + 90 * $dbu}]
+set edge_blockage [odb::dbBlockage_create $block [$box_of_south(u_sincos_b) xMin] $edge_bottom \
+                       [$box_of_south(u_sincos_b) xMax] $edge_top]
+$edge_blockage setSoft
+$edge_blockage setMaxDensity 50.0
