@@ -446,21 +446,19 @@ address or resource. Each has a testbench run (specification, section 8).
 | Ring template or oscillator access  | Refused (section 6.3). Lanes own every read port then.   |
 | while armed or a lane is busy       |                                                          |
 +-------------------------------------+----------------------------------------------------------+
-| Append and pop on one queue in one  | Never in one cycle where the pop reads the queue memory: |
-| cycle                               | a launch's pop or an expired head's pop goes first and   |
-|                                     | the append waits, unless two appends wait or it is the   |
-|                                     | walk's last; then the oldest append goes ahead of an     |
-|                                     | expired head's pop. A pop that empties the queue meets   |
-|                                     | the append in one cycle, and the append loads the new    |
-|                                     | head.                                                    |
+| Append and pop on one queue in one  | Never in one cycle: a launch's pop or an expired head's  |
+| cycle                               | pop goes first and the append waits, unless two appends  |
+|                                     | wait or it is the walk's last; then the oldest append    |
+|                                     | goes ahead of an expired head's pop. An append to an     |
+|                                     | empty queue loads the new head.                          |
 +-------------------------------------+----------------------------------------------------------+
 | Append to a full queue              | Discarded; ``QUEUE_FULL[t]`` is set. Queued entries are  |
 |                                     | unchanged.                                               |
 +-------------------------------------+----------------------------------------------------------+
 | Refill read, append and launch read | A launch's pop (its info read and refill read) has       |
-| on the queue memories               | priority, then an expired head's pop (its refill read),  |
-|                                     | and the append waits. While two appends wait, or the     |
-|                                     | walk's last one waits, the oldest goes ahead of an       |
+| on the queue memories               | priority, then an expired head's pop (and its refill     |
+|                                     | read), and the append waits. While two appends wait, or  |
+|                                     | the walk's last one waits, the oldest goes ahead of an   |
 |                                     | expired head's pop. The walk never waits for its appends |
 |                                     | (Specification, section 3.2).                            |
 +-------------------------------------+----------------------------------------------------------+

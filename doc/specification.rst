@@ -116,8 +116,8 @@ code read, about 80 cycles, and must end within 96 cycles. Appends wait in
 two registers, oldest first, while the queue memories serve a pop: a
 launch's pop, which comes at most one cycle in two, or an expired head's pop
 in any other cycle (section 3.4). While two appends wait, or the walk's last
-append waits alone, the oldest is urgent, and an expired head's pop that
-would read the queue memory gives way to it. The walk appends at most one
+append waits alone, the oldest is urgent, and an expired head's pop gives
+way to it. The walk appends at most one
 target in two cycles, so a third append never arrives while two wait, the
 walk never stops for its appends, and its last append is taken at most three
 cycles after it would have been with no pop.
@@ -177,9 +177,7 @@ a selection cycle.
 An expired head never wins. In every cycle that picks no launch, the
 expired head of the lowest target is picked, and it is popped in the next
 cycle, ahead of a waiting append. It gives way only to an urgent append
-(section 3.2), and only when its pop would read its queue's
-next entry; a pop that empties its queue reads no memory and never gives
-way. A head that gives way is picked again. Launches thus take the pops
+(section 3.2), and is then picked again. Launches thus take the pops
 that follow selection cycles and expired heads the others, whatever the
 launches do. Where several heads expire in one cycle, one is popped in each
 cycle that no launch takes, the lowest target first, so that head loads

@@ -17,7 +17,6 @@ module echo_queue (
   input  logic        pop_valid,
   input  logic        pop_launch,
   input  logic [4:0]  pop_target,
-  output logic        pop_refill,
 
   output logic        head_load_valid,
   output logic [4:0]  head_load_target,
@@ -76,14 +75,13 @@ module echo_queue (
   assign pop_count = entry_count[pop_target];
 
   // The launch read of the info memory and the refill read of the due-time
-  // memory both take priority over an append.
+  // memory both take priority over an append, and an append waits in any
+  // cycle with a pop, so that it never meets a refill or a pop of its own
+  // queue.
   assign qi_read = pop_valid && pop_launch;
-  assign qd_read = pop_valid && pop_refill;
+  assign qd_read = pop_valid && pop_count > 5'd1;
 
-  // A pop of the offered target would read the next entry's due time
-  assign pop_refill = pop_count > 5'd1;
-
-  assign append_ready = !(qd_read || qi_read);
+  assign append_ready = !pop_valid;
 
   // ===========================================================================
   // Append side
@@ -95,10 +93,8 @@ module echo_queue (
   assign append_accept = armed && append_valid && append_ready;
   assign append_store  = append_accept && !append_full;
 
-  // An append to a queue that this cycle's pop empties also becomes the head.
-  assign append_to_empty = append_store
-                        && (append_count == 5'd0
-                        || (append_count == 5'd1 && pop_valid && pop_target == append_target));
+  // An append to an empty queue also becomes the head.
+  assign append_to_empty = append_store && append_count == 5'd0;
 
   always_comb begin
     queue_full_set = '0;

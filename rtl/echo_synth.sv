@@ -109,7 +109,6 @@ module echo_synth #(
   logic              pop_valid;
   logic              pop_launch;
   logic [4:0]        pop_target;
-  logic              pop_refill;
 
   logic              head_load_valid;
   logic [4:0]        head_load_target;
@@ -389,7 +388,6 @@ module echo_synth #(
     .pop_valid        (pop_valid),
     .pop_launch       (pop_launch),
     .pop_target       (pop_target),
-    .pop_refill       (pop_refill),
     .head_load_valid  (head_load_valid),
     .head_load_target (head_load_target),
     .head_load_due    (head_load_due),
@@ -422,7 +420,6 @@ module echo_synth #(
     .pop_valid        (pop_valid),
     .pop_launch       (pop_launch),
     .pop_target       (pop_target),
-    .pop_refill       (pop_refill),
     .lane_idle        (lane_idle),
     .launch_valid     (launch_valid),
     .launch_due       (launch_due),

@@ -18,7 +18,6 @@ module emission_merge #(
   output logic             pop_valid,
   output logic             pop_launch,
   output logic [4:0]       pop_target,
-  input  logic             pop_refill,
 
   input  logic [LANES-1:0] lane_idle,
   output logic [LANES-1:0] launch_valid,
@@ -94,8 +93,7 @@ module emission_merge #(
   // Selections are made in alternate cycles and a launch's pop follows in the
   // next cycle, so launches read the queue memories in at most one cycle in
   // two. An expired head's pop takes any other cycle, ahead of an append,
-  // and gives way only to an urgent append (two waiting) when it reads the
-  // queue memory itself.
+  // and gives way only to an urgent append.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_slot <= 1'b0;
@@ -244,10 +242,9 @@ module emission_merge #(
     end
   end
 
-  // An expired head's pop that reads its queue's next entry gives way to an
-  // urgent append, and the head is picked again. A pop that empties its
-  // queue reads no memory and never gives way.
-  assign pop_taken = pop_valid_q && (pop_launch_q || !(append_urgent && pop_refill));
+  // An expired head's pop gives way to an urgent append, and the head is
+  // picked again.
+  assign pop_taken = pop_valid_q && (pop_launch_q || !append_urgent);
 
   always_ff @(posedge core_clk) begin
     if (pop_launch_q) begin

@@ -101,9 +101,11 @@ module target_updater (
   logic        walk_tail;
 
   logic [1:0]  held_count;
+  logic        held_write;
+  logic        held_read;
   logic [68:0] held_new;
-  logic [68:0] held_first;
-  logic [68:0] held_second;
+  logic [68:0] held_entry [2];
+  logic [68:0] held_oldest;
 
   // ===========================================================================
   // Arbitration
@@ -331,34 +333,42 @@ module target_updater (
   // Appends come from the walk at most one in two cycles, and a launch
   // never takes two cycles in a row, so a third never arrives while two
   // wait, and the walk never stops for its appends.
+  // Each append is written into the register after the last one written
+  // and offered from the oldest, so an acceptance moves only the count and
+  // the read pointer.
   assign held_new = {tag2_target, due, phase_held + code, tt_rdata[15:0]};
 
   always_ff @(posedge updater_clock or negedge rst_n) begin
     if (!rst_n) begin
       held_count <= '0;
+      held_write <= 1'b0;
+      held_read  <= 1'b0;
     end else if (!armed) begin
       held_count <= '0;
+      held_write <= 1'b0;
+      held_read  <= 1'b0;
     end else begin
       held_count <= held_count + {1'b0, step_return} - {1'b0, append_accept};
+      held_write <= held_write ^ step_return;
+      held_read  <= held_read ^ append_accept;
     end
   end
 
   always_ff @(posedge updater_clock) begin
-    if (append_accept && held_count == 2'd2) begin
-      held_first <= held_second;
-    end else if (step_return && (held_count == 2'd0 || append_accept)) begin
-      held_first <= held_new;
+    if (step_return && !held_write) begin
+      held_entry[0] <= held_new;
     end
-    if (step_return && held_count != 2'd0 && !(held_count == 2'd1 && append_accept)) begin
-      held_second <= held_new;
+    if (step_return && held_write) begin
+      held_entry[1] <= held_new;
     end
   end
 
+  assign held_oldest   = held_entry[held_read];
   assign append_valid  = held_count != 2'd0;
   assign append_urgent = held_count == 2'd2 || (held_count == 2'd1 && walk_tail);
-  assign append_target = held_first[68:64];
-  assign append_due    = held_first[63:32];
-  assign append_phase  = held_first[31:16];
-  assign append_gain   = held_first[15:0];
+  assign append_target = held_oldest[68:64];
+  assign append_due    = held_oldest[63:32];
+  assign append_phase  = held_oldest[31:16];
+  assign append_gain   = held_oldest[15:0];
 
 endmodule

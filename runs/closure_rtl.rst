@@ -185,7 +185,8 @@ mend of section 5 left the expired-head fault in two forms (RTL of commit
 ``964e888``):
 
 +-------------------------------------+-------------------------------------+------------------------------------+
-| Fault                               | Cause                               | Mend (commit ``9a85817``)          |
+| Fault                               | Cause                               | Mend (commit ``9a85817``, revised  |
+|                                     |                                     | for timing below)                  |
 +=====================================+=====================================+====================================+
 | While a walk appended in every      | An expired head's pop gave way to   | The pop goes ahead of a waiting    |
 | second cycle and launches took the  | any waiting append                  | append. Appends wait in two        |
@@ -193,9 +194,8 @@ mend of section 5 left the expired-head fault in two forms (RTL of commit
 | gave way in every cycle left to it, | (pop_launch_q || !append_pending)``)| first; an append is urgent while   |
 | so its queue's next entry became a  |                                     | two wait or while the walk's last  |
 | head already expired and was        |                                     | waits alone, and only then does an |
-| counted late, and a later target's  |                                     | expired head's pop give way, and   |
-| echo played in its place            |                                     | only if it reads the queue memory  |
-|                                     |                                     | (specification, sections 3.2, 3.4) |
+| counted late, and a later target's  |                                     | expired head's pop give way        |
+| echo played in its place            |                                     | (specification, sections 3.2, 3.4) |
 +-------------------------------------+-------------------------------------+------------------------------------+
 | A disarm cleared expired heads that | Drops were counted only from a pop  | The merge counts every expired     |
 | had not been popped without         | made while armed                    | head that a disarm clears, busy or |
@@ -271,3 +271,24 @@ Weaknesses left:
   the block, so there the two differ.
 * The reference model still pops every expired head in one step and
   judges the drop at ``d`` = 5 (section 5).
+
+Timing revision. Laid out as run ``base10`` (*Run record: closure of the
+routed base*, section 24), commit ``9a85817`` read setup -1.278 ns at
+global route in the flow's constraints (base8: -0.322 ns), and its worst
+path with placement estimates (-0.245 ns) ran from the merge's
+``pop_target`` register through the queue's 5-bit count multiplexer and
+its compare (``pop_refill``), the merge's ``pop_taken``, the queue's
+``append_ready`` and the updater's acceptance into the enables of all 138
+bits of the two append registers, with 22 repeaters on the wires between
+the three units. The revision (next commit) keeps the rule and shortens
+the path:
+
+* An expired head's pop gives way to an urgent append whether or not it
+  reads the queue memory, and an append waits in any cycle with a pop
+  (``append_ready = !pop_valid``), so no count is read on the way. A pop
+  that empties its queue thus no longer meets an append in one cycle; the
+  walk's bound is unchanged, since an urgent append still goes in every
+  cycle that no launch takes.
+* The append registers are written in turn at each new append and read
+  through a pointer, so an acceptance moves only the count and the read
+  pointer.
