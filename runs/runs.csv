@@ -102,3 +102,6 @@ base7c_eco,closure RTL 442283 um2 scan chains,make eco on base7c at 090135f (eig
 base8-grt,mended RTL (commit 964e888) scan chains,make final at 964e888 at twelve threads (stages to the tree 46 min); electrical repair after the diodes on the global route parasitics (461 slew 52 cap 6 fanout found); 13 antenna nets left; detailed route 76080 markers to none in more than four hours; first antenna round 94 nets routing when recorded,global route after repair and antennas in the flow constraints,-0.322,,0.051,0,,,closure.rst
 base8,mended RTL (commit 964e888) scan chains,make final at 964e888 at twelve threads; route stage resumed from its saved detailed route at 5e57e0e (two fresh sessions stopped on DRT-1231 and routed two reset nets again); detailed route 4 h 29 min 76080 markers to none; antenna rounds 94 and 15 nets (417 and 145 diodes) 6 nets left,GDS; extracted timing phase of make eco in the flow constraints (before the ECO stage),0.550,0.000,0.022,0,0,,closure.rst
 base8_eco,mended RTL (commit 964e888) scan chains,make eco on base8 at 5e57e0e (twelve threads; 93 added 363 resized 241 moved; 1223 nets rerouted; one session stopped on DRT-1231 and net12480 routed again; reroute 20752 markers to none; antenna rounds 25 and 2 nets to none; 2 h 33 min),GDS; extracted timing phase after the stage in the flow constraints; signoff run --record: slack 48/48 passes; electrical open (27 slew pins at ss worst 1.252 ns; dout0[29] 37.07 fF); clocks FAIL (5 clock pins over 150 ps at tt worst 196.48 ps),0.675,0.000,0.053,0,0,,closure.rst
+base8_eco2,mended RTL (commit 964e888) scan chains,make eco2 on base8_eco at 9ef7d4c (twelve threads; hand edits of eco/edits/base8.tcl with ECO_REPAIR=edit: clock leaf core_clk_leaf_377 to clkbuf_16; two drivers to buf_16 and one to buf_8; buffers at two nand3_4 outputs; 2 added 4 resized 4 moved; 17 nets with fresh guides; reroute to none; one antenna round to none; 66 min),GDS; extracted timing phase after the stage in the flow constraints; signoff --only clocks electrical: no slew pin over at any corner; dout0[29] 37.1 fF; clocks FAIL (5 clock pins over 150 ps at tt worst 159.79 ps),0.678,0.000,0.052,0,,,closure.rst
+base9,RTL of commit 9a85817 (expired heads ahead of appends; disarm counts) scan chains,make final at 9a85817 at twelve threads; placed 83970 cells 579138 um2 after the tree (base8 81335 and 557244); GRT-0116 after 81 congestion rounds with 24 gcells one over at x 848 to 1228 um y 407 to 503 um over u_sincos_b,global route after the tree (failed),,,,257,,579138,closure.rst
+base10,RTL of commit 9a85817 scan chains,make final at ecda949 at twelve threads: floorplan with the band's first 90 um over u_sincos_b's north face at half its sites; 83939 cells 577709 um2 after the tree; densest region 74.8% at the tree (54 over 65%),global route after repair and antennas in the flow constraints (no overflow); detailed route's first round 85153 markers (base8 76080); stopped in its second round for the RTL timing revision,-1.278,,0.028,0,,,closure.rst
