@@ -27,7 +27,7 @@ recorded in `runs/`.
 
 The block is **not signed off**: no run has ended `SIGNOFF PASS`.
 
-**Current RTL (commit 9a85817).** Four faults of the RTL behind the
+**Current RTL (commit a8146b3).** Four faults of the RTL behind the
 earlier bases were mended (*Run record: RTL changes after the base*,
 sections 5 and 6): an expired head no longer holds its queue while
 launches take the selection cycles or while a walk appends, a disarm
@@ -39,13 +39,15 @@ test that fails on the RTL before its mend and passes on this one: the
 Every bench run, coverage and the mutant bars pass on it.
 
 **Layout of the current RTL: in progress, not signed off.** Run `base9`
-(`make final VARIANT=base9 THREADS=12`, flow of commit 9a85817) stopped
-in global routing with 24 gcells one track over (GRT-0116) in the band
-over `u_sincos_b`'s north face, where base8's late markers and detoured
-nets were. The floorplan now keeps that strip's placement to half its
-sites, and run `base10` was started from it (*Run record: closure of the
-routed base*, section 24). Its route, the ECO stage, sign-off, stepping B
-and the hand-off views are still to be run.
+(RTL of commit 9a85817) stopped in global routing with 24 gcells one
+track over (GRT-0116) in the band over `u_sincos_b`'s north face, where
+base8's late markers and detoured nets were. The floorplan now keeps that
+strip's placement to half its sites, and run `base10` routed globally
+with no overflow, but read setup -1.278 ns at global route on a path of
+the new logic, which commit a8146b3 shortened. Run `base11` (`make final
+VARIANT=base11 THREADS=12` at that commit) was started (*Run record:
+closure of the routed base*, section 24). Its route, the ECO stage,
+sign-off, stepping B and the hand-off views are still to be run.
 
 **Run `base8_eco`, the layout of the RTL before the last mend** (RTL of
 commit 964e888): routed to no marker, ECO stage with 1,223 nets rerouted;
