@@ -78,8 +78,11 @@ current base. The scripts of stepping B's ECO (`eco/sample_bus.tcl`,
 apply to it unchanged; they were last run as trials on base7b's database
 (commit 446c69f's flow; *Run record: post-route ECO stage*, section 7).
 `make eco2` runs a second ECO round with a base's own hand edits
-(`eco/edits/VARIANT.tcl`, as `eco/edits/base8.tcl`); where a base has
-them, its signed layout is that round's variant.
+(`eco/edits/VARIANT.tcl`); where a base has them, its signed layout is
+that round's variant. `eco/edits/base8.tcl` names cells of run
+`base8_eco` and belongs to that layout only: it runs at commit 9ef7d4c
+(`make eco2 VARIANT=base8`), outside CI, and the current RTL's layout
+does not use it.
 
 Figures that rest on an SRAM view are estimates: the SRAMs have typical
 views only, which stand in at ss and ff with a 10% derate, and the IR
