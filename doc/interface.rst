@@ -446,21 +446,21 @@ address or resource. Each has a testbench run (specification, section 8).
 | Ring template or oscillator access  | Refused (section 6.3). Lanes own every read port then.   |
 | while armed or a lane is busy       |                                                          |
 +-------------------------------------+----------------------------------------------------------+
-| Append and pop on one queue in one  | Never in one cycle: a launch's pop or an expired head's  |
-| cycle                               | pop goes first and the append waits, unless two appends  |
-|                                     | wait or it is the walk's last; then the oldest append    |
-|                                     | goes ahead of an expired head's pop. An append to an     |
-|                                     | empty queue loads the new head.                          |
+| Append and pop on one queue in one  | Never in one cycle: the pop goes first and the append    |
+| cycle                               | waits, except that an urgent append (next row) goes      |
+|                                     | ahead of an expired head's pop. An append to an empty    |
+|                                     | queue loads the new head.                                |
 +-------------------------------------+----------------------------------------------------------+
 | Append to a full queue              | Discarded; ``QUEUE_FULL[t]`` is set. Queued entries are  |
 |                                     | unchanged.                                               |
 +-------------------------------------+----------------------------------------------------------+
 | Refill read, append and launch read | A launch's pop (its info read and refill read) has       |
 | on the queue memories               | priority, then an expired head's pop (and its refill     |
-|                                     | read), and the append waits. While two appends wait, or  |
-|                                     | the walk's last one waits, the oldest goes ahead of an   |
-|                                     | expired head's pop. The walk never waits for its appends |
-|                                     | (Specification, section 3.2).                            |
+|                                     | read), and the append waits. The oldest append is urgent |
+|                                     | and goes ahead of an expired head's pop while seven      |
+|                                     | appends wait, or while any wait from the walk's 80th     |
+|                                     | cycle on. The walk never waits for its appends and ends  |
+|                                     | within 96 cycles (Specification, section 3.2).           |
 +-------------------------------------+----------------------------------------------------------+
 | Two or more echoes due on the same  | All start at their due time while lanes are free, each   |
 | sample, or on adjacent samples      | at latency ``L``. Lanes are assigned in due-time order,  |

@@ -112,15 +112,15 @@ phase code index follows the pulse number, so at the 16-bit wrap from 65535
 to 0 the code restarts at index 0 unless the code length divides 65536.
 
 A walk of 32 targets takes two cycles a target plus the division and the
-code read, about 80 cycles, and must end within 96 cycles. Appends wait in
-two registers, oldest first, while the queue memories serve a pop: a
-launch's pop, which comes at most one cycle in two, or an expired head's pop
-in any other cycle (section 3.4). While two appends wait, or the walk's last
-append waits alone, the oldest is urgent, and an expired head's pop gives
-way to it. The walk appends at most one
-target in two cycles, so a third append never arrives while two wait, the
-walk never stops for its appends, and its last append is taken at most three
-cycles after it would have been with no pop.
+code read, 77 cycles with no pop in its way, and must end within 96 cycles.
+Appends wait in registers, oldest first, while the queue memories serve a
+pop: a launch's pop, which comes at most one cycle in two, or an expired
+head's pop in any other cycle (section 3.4). The oldest append is urgent
+while seven appends wait, or while any wait from the walk's 80th cycle on,
+and only then does an expired head's pop give way to it. The walk appends
+at most one target in two cycles, so at most eight appends wait and the
+walk never stops for its appends. An urgent append goes in at least every
+second cycle, so the walk's last append is taken by its 95th cycle.
 
 3.3 Queues
 ----------
@@ -181,8 +181,10 @@ cycle, ahead of a waiting append. It gives way only to an urgent append
 that follow selection cycles and expired heads the others, whatever the
 launches do. Where several heads expire in one cycle, one is popped in each
 cycle that no launch takes, the lowest target first, so that head loads
-stay at one a cycle. Its queue's next entry is a head four cycles after the
-pick, as after a launch. An expired head is counted when it is popped: in
+stay at one a cycle. While no urgent append waits, an expired head is
+therefore popped in the first cycle after its pick that no launch and no
+earlier expired head takes, and its queue's next entry is a head four
+cycles after the pick, as after a launch. An expired head is counted when it is popped: in
 ``BUSY_DROPS`` if every lane was busy or reserved, after that cycle's grant,
 in its last start cycle (``d`` = 6), and in ``LATE_DROPS`` otherwise. A head
 that is loaded already expired (an entry appended after its last start
@@ -541,10 +543,13 @@ below, each under a watchdog.
 |                | targets tied for the last lane, heads loaded in either order;  |
 |                | 32 heads expiring together with every lane busy; an expired    |
 |                | head followed by a tie, an expired head while a walk appends   |
-|                | and launches take the selection cycles, in either phase; heads |
-|                | expired with every lane busy and a disarm on a pick, a pop or  |
-|                | heads still waiting; expired heads giving way to urgent        |
-|                | appends at a walk's end; walks at most 96 cycles               |
+|                | and launches take the selection cycles, in either phase; an    |
+|                | expired head picked while two appends wait, with launches in   |
+|                | the selection cycles and the walk's appends after them, over   |
+|                | eight leads and both phases; heads expired with every lane     |
+|                | busy and a disarm on a pick, a pop or heads still waiting;     |
+|                | expired heads and a walk's last appends; walks at most 96      |
+|                | cycles                                                         |
 +----------------+----------------------------------------------------------------+
 | walk_writes    | Ring writes swept across a walk with 1, 2 and 32 targets (R4)  |
 +----------------+----------------------------------------------------------------+

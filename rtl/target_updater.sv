@@ -52,6 +52,10 @@ module target_updater (
   localparam logic [1:0] READ_DELAY = 2'd1;
   localparam logic [1:0] READ_STEP  = 2'd2;
 
+  localparam int         BACKLOG        = 6;
+  localparam logic [3:0] URGENT_WAITING = 4'd7;
+  localparam logic [7:0] URGENT_CYCLE   = 8'd80;
+
   logic        updater_clock;
   logic        updater_enable;
 
@@ -100,12 +104,22 @@ module target_updater (
   logic        walk_last;
   logic        walk_tail;
 
+  logic [3:0]  waiting;
+  logic        walk_late;
+  logic [68:0] held_new;
   logic [1:0]  held_count;
   logic        held_write;
   logic        held_read;
-  logic [68:0] held_new;
+  logic        held_fill;
+  logic [68:0] held_source;
   logic [68:0] held_entry [2];
   logic [68:0] held_oldest;
+  logic [2:0]  backlog_count;
+  logic [2:0]  backlog_write;
+  logic [2:0]  backlog_read;
+  logic        backlog_push;
+  logic        backlog_pop;
+  logic [68:0] backlog_entry [BACKLOG];
 
   // ===========================================================================
   // Arbitration
@@ -216,7 +230,7 @@ module target_updater (
                       && !tag1_valid
                       && !tag2_valid
                       && pending == '0;
-  assign walk_last     = append_accept && held_count == 2'd1 && walk_tail;
+  assign walk_last     = append_accept && waiting == 4'd1 && walk_tail;
 
   always_ff @(posedge updater_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,47 +339,73 @@ module target_updater (
   assign target_write_index    = walk_active ? tag2_target : state_addr[4:0];
   assign target_write_data     = walk_active ? {8'd0, phase_held + tt_rdata[31:16]} : state_wdata[23:0];
 
-  // Appends wait in two registers, oldest first. A launch's pop takes the
-  // queue memories in at most one cycle of two and an expired head's pop
-  // any other cycle, so an append can wait behind both. While two appends
-  // wait, or the walk's last one waits alone, the oldest is urgent and an
-  // expired head's pop gives way to it (Specification, section 3.2).
-  // Appends come from the walk at most one in two cycles, and a launch
-  // never takes two cycles in a row, so a third never arrives while two
-  // wait, and the walk never stops for its appends.
-  // Each append is written into the register after the last one written
-  // and offered from the oldest, so an acceptance moves only the count and
-  // the read pointer.
-  assign held_new = {tag2_target, due, phase_held + code, tt_rdata[15:0]};
+  // Appends wait oldest first in a front pair, which alone drives the
+  // append outputs, and a backlog of six behind it. The pair is refilled
+  // from its registered count, so an acceptance moves only counts and the
+  // read pointer.
+  //
+  // An expired head's pop gives way to the oldest append only while seven
+  // wait, or any wait from the walk's 80th cycle on (Specification, section
+  // 3.2). Appends arrive at most one in two cycles and launches' pops take
+  // at most one in two, so at most eight wait, and eight left at cycle 80
+  // are taken by cycle 95, within the walk's limit of 96.
+  assign held_new  = {tag2_target, due, phase_held + code, tt_rdata[15:0]};
+  assign walk_late = cycle_count >= URGENT_CYCLE;
+
+  assign backlog_push = step_return && (backlog_count != 3'd0 || held_count == 2'd2);
+  assign held_fill    = (step_return || backlog_count != 3'd0) && held_count != 2'd2;
+  assign backlog_pop  = held_fill && backlog_count != 3'd0;
+  assign held_source  = backlog_count != 3'd0 ? backlog_entry[backlog_read] : held_new;
 
   always_ff @(posedge updater_clock or negedge rst_n) begin
     if (!rst_n) begin
-      held_count <= '0;
-      held_write <= 1'b0;
-      held_read  <= 1'b0;
+      waiting       <= '0;
+      held_count    <= '0;
+      held_write    <= 1'b0;
+      held_read     <= 1'b0;
+      backlog_count <= '0;
+      backlog_write <= '0;
+      backlog_read  <= '0;
     end else if (!armed) begin
-      held_count <= '0;
-      held_write <= 1'b0;
-      held_read  <= 1'b0;
+      waiting       <= '0;
+      held_count    <= '0;
+      held_write    <= 1'b0;
+      held_read     <= 1'b0;
+      backlog_count <= '0;
+      backlog_write <= '0;
+      backlog_read  <= '0;
     end else begin
-      held_count <= held_count + {1'b0, step_return} - {1'b0, append_accept};
-      held_write <= held_write ^ step_return;
-      held_read  <= held_read ^ append_accept;
+      waiting       <= waiting + {3'd0, step_return} - {3'd0, append_accept};
+      held_count    <= held_count + {1'b0, held_fill} - {1'b0, append_accept};
+      held_write    <= held_write ^ held_fill;
+      held_read     <= held_read ^ append_accept;
+      backlog_count <= backlog_count + {2'd0, backlog_push} - {2'd0, backlog_pop};
+      if (backlog_push) begin
+        backlog_write <= backlog_write == 3'(BACKLOG - 1) ? 3'd0 : backlog_write + 3'd1;
+      end
+      if (backlog_pop) begin
+        backlog_read <= backlog_read == 3'(BACKLOG - 1) ? 3'd0 : backlog_read + 3'd1;
+      end
     end
   end
 
   always_ff @(posedge updater_clock) begin
-    if (step_return && !held_write) begin
-      held_entry[0] <= held_new;
+    if (held_fill && !held_write) begin
+      held_entry[0] <= held_source;
     end
-    if (step_return && held_write) begin
-      held_entry[1] <= held_new;
+    if (held_fill && held_write) begin
+      held_entry[1] <= held_source;
+    end
+    for (int k = 0; k < BACKLOG; k++) begin
+      if (backlog_push && backlog_write == 3'(k)) begin
+        backlog_entry[k] <= held_new;
+      end
     end
   end
 
   assign held_oldest   = held_entry[held_read];
   assign append_valid  = held_count != 2'd0;
-  assign append_urgent = held_count == 2'd2 || (held_count == 2'd1 && walk_tail);
+  assign append_urgent = waiting >= URGENT_WAITING || (walk_late && waiting != 4'd0);
   assign append_target = held_oldest[68:64];
   assign append_due    = held_oldest[63:32];
   assign append_phase  = held_oldest[31:16];

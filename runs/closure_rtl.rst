@@ -345,3 +345,126 @@ proofs`` passes 6 of 6 runs as expected.
 drawn anew from the changed source: 28 of 30 caught (27 by the design's
 own bench, 90.0%) and control 20 of 20. Its new survivor, 30, is proven
 equivalent (*Run record: mutant proofs*, section 5).
+
+8 Expired heads behind two waiting appends while launches run
+=============================================================
+
+A case worked cycle by cycle against the specification showed the
+expired-head fault of section 6 in a third form on ``b5a682b``. At three
+lanes, with every lane busy, the last three busy drops before a head's
+pick were popped at ``D`` - 7 to ``D`` - 5, so two of a walk's appends were
+waiting at ``D`` - 4. From there launches took every selection cycle, and
+each new append arrived in a cycle that a launch's pop took. Every cycle
+left to the expired head thus found two appends waiting, which made the
+oldest urgent, and the head gave way four times. Its queue's next entry
+became a head after its last start cycle: ``LATE_DROPS`` 1 and
+``BUSY_DROPS`` 11, where 0 and 12 are due, and a later target's echo
+played in place of the head's second echo. The same happens at four lanes.
+
+Cause. With two append registers an append was urgent whenever two
+waited (``append_urgent = held_count == 2'd2 || (held_count == 2'd1 &&
+walk_tail)``), and two wait as soon as two pops in a row fall on a walk's
+append cycles. The walk had no room to wait, although a walk of 32
+targets takes 77 cycles against its limit of 96.
+
+Fix (``rtl/target_updater.sv``). Appends now wait in eight registers: a
+front pair, which alone drives the append outputs through the same 2:1
+multiplexer as before, and a backlog of six, which refills the pair
+through its registered count. An acceptance still moves only counts and
+the read pointer, as the timing revision of section 6 requires. The
+oldest append is urgent only while seven wait, or while any wait from the
+walk's 80th cycle on. Appends arrive at most one in two cycles and
+launches' pops take at most one in two, so at most eight ever wait, and
+an urgent append goes in at least every second cycle. Eight appends left
+at cycle 80 are taken by cycle 95, within the limit of 96. The last read
+of a 32-target walk returns at cycle 76, so the 80th cycle lies after the
+last arrival of every walk. Each expired head popped while launches and
+a walk both run at full rate leaves one more append waiting, so seven
+such heads in a row are popped on time, where two were before. The merge
+is unchanged.
+
+The urgency is now decoded from a 4-bit count and the walk's cycle count
+instead of the 32-bit test of ``pending`` (``walk_tail``), which was on
+the path into the merge's ``pop_taken``. In an unplaced timing run of
+the flow's synthesis at ss (``sta``, ideal clocks), ``append_urgent``
+reaches the merge at 1.62 ns, against 3.24 ns on ``b5a682b``.
+
+The figures before and after are given below. Synthesis is the flow's
+(``make synth``, 2 threads, own build folders), cells counted by
+``flow/scripts/cell_count.py``.
+
++-------------------------------------------+-------------------+-------------------+
+| Figure                                    | ``b5a682b``       | Mended            |
++===========================================+===================+===================+
+| Append registers (flops)                  | 2 (138)           | 8 (552)           |
++-------------------------------------------+-------------------+-------------------+
+| Target updater: flops, cells, area (um2)  | 337, 2,050,       | 764, 3,311,       |
+|                                           | 17,488            | 34,418            |
++-------------------------------------------+-------------------+-------------------+
+| Block: cells, standard-cell area (um2)    | 61,268, 448,068   | 62,993, 466,687   |
++-------------------------------------------+-------------------+-------------------+
+| Largest walk over the bench's runs        | 80 (``exhaust``)  | 82 (``exhaust``)  |
++-------------------------------------------+-------------------+-------------------+
+| Walk of the workload                      | 77                | 77                |
++-------------------------------------------+-------------------+-------------------+
+| Expired-head case, three and four lanes   | fail              | pass              |
++-------------------------------------------+-------------------+-------------------+
+| ``make proofs``                           | 10 of 10          | 10 of 10          |
++-------------------------------------------+-------------------+-------------------+
+
+The area grows by 18,619 um2 (4.2%), 16,930 of it in the updater. On the
+fixed outline, which holds 436,530 um2 at 46%, that is about two points
+of utilization (an estimate from those two figures, not from a
+placement).
+
+Checks on the mended RTL:
+
+* ``make proofs PROOFS_BUILD=build/rtl_helper/proofs``: ``PROOFS PASS: 10
+  of 10 runs as expected``, each bad input failing as before. No wrapper
+  needed a change, since none holds an invariant of the append registers.
+* ``signoff run signoff/echo_synth.toml --only lock,design,bench,coverage``:
+  16 of 16 bench items, echo latency 10 in every run, lines 99.7%,
+  branches 98.0% (98.5% on ``b5a682b``). The largest walk, 82 cycles, is
+  the ``urgent_walk_tail`` case, whose last appends now wait behind the
+  expired heads' pops until the walk's 80th cycle.
+* The expired-head case of the testbench, in its form before it landed,
+  at three lanes and on a four-lane copy of the RTL outside the
+  repository: pass. On ``b5a682b``: ``BENCH FAIL: sample at 330540 is
+  (252476, 226139), expected (577298, 226139)`` at three lanes, and the
+  same head's echo at 315497 at four lanes.
+* A simulation of the updater alone outside the repository, with 320
+  walks for each of five seeds against pops that take every cycle, every
+  cycle with launches in either phase, or cycles at random: largest walk
+  91 cycles, at most seven appends waiting, every append in target order
+  and with its data.
+* With ``walk_last``'s test ``waiting == 4'd1`` left out (mutant 108 of
+  section 6, in its new form), ``exhaust`` fails (``BENCH FAIL: sample at
+  379577 is (769419, 79309), expected (506832, 79309)``).
+
+Weaknesses left:
+
+* An expired head still gives way while seven appends wait, so a cluster
+  of more than seven expired heads popped while launches and a walk run
+  at full rate holds the next one back, as two did before.
+* The walk's bound of 95 cycles rests on the argument above and on the
+  simulation, not on a proof.
+* In an instrumented copy of the RTL, an expired head gave way once in
+  the whole ``exhaust`` run at three lanes, where section 6 counted 16
+  times in ``urgent_walk_tail`` alone. That case still checks every echo
+  and count, and its description now says that its last appends wait
+  behind the pops, but the give-way itself is exercised only once.
+* The new case (``expired_head_between_launches`` in the ``exhaust`` run)
+  presents the second pulse event 17 cycles after the first, not three,
+  because the reference model does not accept an event that meets the take
+  of another. The second walk waits behind the first either way.
+* Not every copy of the new case meets the fault on ``b5a682b``. Run one
+  copy at a time with a probe in a copy of the merge: with three lower
+  heads, 12 of 16 copies fail at three lanes (the even leads with the
+  selections at ``D`` - 3, ``D`` - 1 and ``D`` + 1 give way once and pass) and
+  16 of 16 at four lanes; with two lower heads (the second and third),
+  4 of 16 at each lane count.
+* Sign-off builds the design at three lanes, so its bench runs
+  ``exhaust_l3`` only. ``exhaust_l4`` was run on a four-lane copy of the
+  RTL outside the repository.
+* Mutants, gate-level simulation and layout have not been run on the
+  mended RTL.

@@ -620,6 +620,7 @@ def exhaust(lanes, indices):
     expired_head_ties(s)
     expired_before_disarm(s, lanes)
     expired_head_appends(s, lanes)
+    expired_head_between_launches(s, lanes)
     disarm_counts_expired(s, lanes)
     urgent_walk_tail(s, lanes)
     finish_run(s, s.block_start + s.cost + 20)
@@ -774,6 +775,80 @@ def expired_head_appends(s, lanes):
         s.disarm()
 
 
+# Targets of the case in which two appends wait when a head expires. The
+# lower heads (target and delay offset) expire while the players hold every
+# lane, and their pops hold back the walk's appends.
+WAITING_LOWER = ((4, 13), (5, 14), (6, 15))
+WAITING_LEADS = ((46, 45), (44, 43), (42, 41), (40, 39))
+
+
+def expired_head_between_launches(s, lanes):
+    """An expired head is popped although appends wait and launches take every second cycle.
+
+    The table of expired_head_appends is kept, and three lower heads due 13
+    to 15 samples after the players are added. Both echoes of each lower
+    head expire with every lane busy, and the last three of them are popped
+    at D - 7 to D - 5, so the walk of the third event has two appends
+    waiting when the head's first echo (due D) is picked at D - 5. From D - 4
+    the takers launch in every selection cycle, and each of their pops meets
+    a new append. The expired head must still be popped in the first cycle
+    that no launch takes, so that its second echo (due D + 8) plays and the
+    takers' second echoes are dropped with every lane busy. A pop that gives
+    way while two appends wait is held until the launches stop, and the
+    second echo is then dropped late.
+
+    The case is played with three and with two lower heads, the third
+    event 46 to 39 cycles before D and the head due on either parity, four
+    copies to an arm. The counters are cleared once an arm and read after
+    each copy, and the model must add 2 * (LANES + lower heads) busy drops
+    and no late drop for every copy. The second event follows the first by
+    17 cycles, as in expired_head_appends, because the model leaves open an
+    event that meets the take of another; its walk waits behind the first
+    one either way.
+    """
+    for t, offset in WAITING_LOWER:
+        s.write(m.TABLE + 2 * t, APPEND_DELAY + offset)
+        s.write(m.TABLE + 2 * t + 1, 1300 + 150 * t)
+    number = 900
+    for count in (3, 2):
+        if count == 2:
+            # The first lower head goes far, so that the last two pops
+            # still fall at D - 6 and D - 5, just before the head's pick.
+            t = WAITING_LOWER[0][0]
+            s.write(m.TABLE + 2 * t, APPEND_FAR + 40 * t)
+        for leads in WAITING_LEADS:
+            for address in (m.LATE_DROPS, m.BUSY_DROPS, m.WALK_MAX):
+                s.write(address, 0)
+            s.arm()
+            first = s.after(100)
+            for lead in leads:
+                for parity in range(2):
+                    mark = s.after() + LANDING + 10
+                    pulse = mark + (parity - (mark - first)) % 2
+                    s.pulse(pulse, number)
+                    s.pulse(pulse + 17, number + 1, pulse_time=pulse - LAG + HEAD_SECOND)
+                    due = pulse - LAG + APPEND_DELAY + 24
+                    s.pulse(due - lead, number + 2)
+                    number += 3
+                    s.at(due + 20)
+                    played = [e.due for e in s.model.settled(due + 20, due + 20).echoes
+                              if e.target == APPEND_HEAD]
+                    if due + HEAD_SECOND not in played:
+                        raise ValueError("the model does not play the head's second echo")
+                    totals = [s.model.read(address, due + 20, due + 20)
+                              for address in (m.LATE_DROPS, m.BUSY_DROPS)]
+                    added = [total - s.model.read(address, due - 40, due - 40)
+                             for total, address in zip(totals, (m.LATE_DROPS, m.BUSY_DROPS))]
+                    if added != [0, 2 * (lanes + count)]:
+                        raise ValueError(f"the model adds {added[0]} late and {added[1]} busy drops")
+                    s.read(m.LATE_DROPS, totals[0])
+                    s.read(m.BUSY_DROPS, totals[1])
+            s.after()
+            s.at(due + 340)
+            s.walk_figure()
+            s.disarm()
+
+
 # Expired heads that a disarm clears, and the disarm times after their expiry
 CLEARED_VICTIMS = tuple(range(16, 28))
 CLEARED_AIMS    = (1, 2, 3, 4)
@@ -854,11 +929,10 @@ def urgent_walk_tail(s, lanes):
     selection cycles in between. A third event is presented 78 to 81 cycles
     before D, so that its walk of 32 targets first offers its next to last
     append at D - 5 to D - 2, one cycle later for each cycle less of lead.
-    Where pops take both cycles in which that append is offered, both
-    appends wait, and the oldest goes ahead of the next expired head's pop,
-    which is picked again. The last append then waits alone behind a
-    launch's pop and goes ahead of that head's pop in turn. Where only the
-    last append waits, it goes ahead of an expired head's pop alone.
+    Those appends come before the walk's 80th cycle with fewer than seven
+    waiting, so they are not urgent and wait behind the expired heads' pops
+    and the launches' pops. Where one is still waiting at the 80th cycle, it
+    becomes urgent and goes ahead of an expired head's pop.
 
     Every entry of the walk must be appended exactly once, so no queue is
     full and the last two targets play once for each pulse, with no late
