@@ -422,11 +422,17 @@ Checks on the mended RTL:
 * ``make proofs PROOFS_BUILD=build/rtl_helper/proofs``: ``PROOFS PASS: 10
   of 10 runs as expected``, each bad input failing as before. No wrapper
   needed a change, since none holds an invariant of the append registers.
-* ``signoff run signoff/echo_synth.toml --only lock,design,bench,coverage``:
-  16 of 16 bench items, echo latency 10 in every run, lines 99.7%,
-  branches 98.0% (98.5% on ``b5a682b``). The largest walk, 82 cycles, is
-  the ``urgent_walk_tail`` case, whose last appends now wait behind the
-  expired heads' pops until the walk's 80th cycle.
+* ``signoff run signoff/echo_synth.toml --only
+  lock,design,bench,coverage,mutants`` at commit ``a64fdcc``: 16 of 16
+  bench items, echo latency 10 in every run, lines 99.7% (796 of 798),
+  branches 98.6% (346 of 351). The largest walk, 82 cycles, is the
+  ``urgent_walk_tail`` case, whose last appends now wait behind the
+  expired heads' pops until the walk's 80th cycle. Mutants drawn anew from
+  the changed source: 29 of 30 caught (28 by the design's own bench,
+  93.3%, one set aside by rule) and control 20 of 20. The one survivor
+  (23 in this draw, ``ack_guard`` stuck at 0 in ``serve_ring``) is the
+  mutation that ``make proofs`` proves equivalent (*Run record: mutant
+  proofs*, section 2); survivor 30 of the earlier draw was not drawn.
 * The expired-head case of the testbench, in its form before it landed,
   at three lanes and on a four-lane copy of the RTL outside the
   repository: pass. On ``b5a682b``: ``BENCH FAIL: sample at 330540 is
@@ -466,5 +472,6 @@ Weaknesses left:
 * Sign-off builds the design at three lanes, so its bench runs
   ``exhaust_l3`` only. ``exhaust_l4`` was run on a four-lane copy of the
   RTL outside the repository.
-* Mutants, gate-level simulation and layout have not been run on the
-  mended RTL.
+* Gate-level simulation has not been run on the mended RTL. Its layout
+  is run ``base13`` (*Run record: closure of the routed base*, section
+  25).

@@ -196,3 +196,16 @@ expected (3 min 18 s). Sign-off's own mutation check does not read these
 proofs and still lists survivor 30; its figures on ``b5a682b`` are 28 of
 30 caught (27 by the design's own bench, 90.0%, against a bar of 85%) and
 control 20 of 20.
+
+6 Draw on the RTL of commit a64fdcc
+===================================
+
+The mutants were drawn anew from the source of commit ``a64fdcc`` (the
+updater's eight append registers) by ``signoff run
+signoff/echo_synth.toml --only mutants``. Of 30 counted, 29 are caught (28
+by the design's own bench, 93.3%), one is set aside by rule, and control
+catches 20 of 20. The single survivor, number 23 of this draw, is
+``ack_guard`` stuck at 0 in ``serve_ring``: the same change as survivor 22
+of section 2, whose proof ``make proofs`` still runs on the current source.
+The change of survivor 30 (section 5) was not drawn this time; its proofs
+stay in ``make proofs`` and pass, since the merge is unchanged.
