@@ -27,46 +27,47 @@ recorded in `runs/`.
 
 The block is **not signed off**: no run has ended `SIGNOFF PASS`.
 
-**Current RTL (commit b5a682b).** Four faults of the RTL behind the
-earlier bases were mended (*Run record: RTL changes after the base*,
-sections 5 and 6): an expired head no longer holds its queue while
-launches take the selection cycles or while a walk appends, a disarm
-counts every expired head that it clears, a completed read stays complete
-while a later write is in flight, and neither one-domain reset can replay
-a transfer in whichever order its two crossing paths arrive. Each has a
-test that fails on the RTL before its mend and passes on this one: the
-`exhaust` and `ring_reset` runs of the bench, and `make reset-order`.
-Every bench run, coverage and the mutant bars pass on it. Commits a8146b3
-and b5a682b shortened paths of the mended logic without changing an
-output (sections 6 and 7); b5a682b's equivalence to a8146b3 is proven by
-`tests/equivalence/merge_revision.sh a8146b3`.
+**Current RTL (commit a64fdcc).** The faults of the RTL behind the
+earlier bases are mended (*Run record: RTL changes after the base*,
+sections 5, 6 and 8): an expired head is popped in the first cycle after
+its pick that no launch and no earlier expired head takes, and gives way
+to a waiting append only while seven appends wait or from the walk's 80th
+cycle on; a disarm counts every expired head that it clears; a completed
+read stays complete while a later write is in flight; and neither
+one-domain reset can replay a transfer in whichever order its two
+crossing paths arrive. Each has a test that fails on the RTL before its
+mend and passes on this one: the `exhaust` and `ring_reset` runs of the
+bench, and `make reset-order`. Every bench run, coverage and the mutant
+bars pass on it. Commits a8146b3 and b5a682b shortened paths of the
+mended logic without changing an output (sections 6 and 7); b5a682b's
+equivalence to a8146b3 is proven by `tests/equivalence/merge_revision.sh
+a8146b3`. The eight append registers of a64fdcc add 4.2% of cell area,
+which takes the utilization of the frozen outline over the 46% at which
+it was sized (a listed miss).
 
-**Layout of the current RTL: in progress, not signed off.** Runs `base9`
-to `base11` were stopped on the way (global-route overflow over
-`u_sincos_b`'s north face, since kept at half density, then setup misses
-on the new logic that commits a8146b3 and b5a682b shortened; *Run
-record: closure of the routed base*, section 24). Run `base12` (`make
-final VARIANT=base12 THREADS=12` at commit b5a682b) routed globally with
-no overflow and read setup -0.113 ns and hold -0.019 ns at global route
-after its repairs and antenna diodes, in the flow's constraints (base8:
--0.322 ns). Its detailed route had come down to 755 markers after its
-twelfth round (base8: 504) when the session ended, and keeps a snapshot
-of each round, from which a later route stage goes on. Its ECO stage,
-sign-off, stepping B and the hand-off views are still to be run.
+**Layout of the current RTL: run `base13`, in progress, not signed
+off.** Run `base13` (`make final VARIANT=base13 THREADS=14` at commit
+a64fdcc) was placed and its tree built; its route stage was running when
+this was written (*Run record: closure of the routed base*, section 25).
+Runs `base9` to `base12` held earlier RTL and were stopped on the way
+(section 24). The ECO stage, sign-off, stepping B and the hand-off views
+have not been run on the current RTL.
 
-**Run `base8_eco`, the layout of the RTL before the last mend** (RTL of
-commit 964e888): routed to no marker, ECO stage with 1,223 nets rerouted;
-its `signoff run --record` ended **SIGNOFF FAIL** with 27 checks passing,
-slack (48 of 48 items), DRC and LVS among them, clocks failing on 5 clock
-pins over 150 ps at tt (worst 196.48 ps) and electrical open (27 slew pins
-at ss, one SRAM output at 37.07 fF); figures in `runs/signoff.csv`
-(sections 21 and 22). A second ECO round with hand edits, `make eco2
-VARIANT=base8` (run `base8_eco2`, section 23), cleared every slew pin;
-the clock pins stayed over at 159.79 ps after the leaf's legalization and
-reroute, and the SRAM output at 37.1 fF, whose route the global router
-takes 144 um round the macro's face for a 40 um span. The causes found
-there are met at the floorplan of the current layout. These layouts hold
-the RTL before the last mend and are not bases to sign off.
+**Last finished layout: runs `base8_eco` and `base8_eco2`** (RTL of
+commit 964e888). They lack the mends of commits 9a85817, a8146b3 and
+a64fdcc (an expired head's pop held behind launches and appends, a disarm
+that left expired heads uncounted) and the timing revision of b5a682b, so
+they are not bases to sign off. `base8_eco` was routed to no marker, with
+1,223 nets rerouted by the ECO stage; its `signoff run --record` ended
+**SIGNOFF FAIL** with 27 checks passing, slack (48 of 48 items), DRC and
+LVS among them, clocks failing on 5 clock pins over 150 ps at tt (worst
+196.48 ps) and electrical open (27 slew pins at ss, one SRAM output at
+37.07 fF); figures in `runs/signoff.csv` (sections 21 and 22). A second
+ECO round with hand edits, `make eco2 VARIANT=base8` (run `base8_eco2`,
+section 23), cleared every slew pin; the clock pins stayed over at 159.79
+ps after the leaf's legalization and reroute, and the SRAM output at 37.1
+fF, whose route the global router takes 144 um round the macro's face for
+a 40 um span.
 
 **Earlier base, run `base7c_eco`** (RTL of commit db32a12, flow of
 commit 090135f). Its recorded `signoff run` ended **SIGNOFF OPEN** with
@@ -103,14 +104,14 @@ lock,design,bench,coverage,mutants` on the current RTL.
 | Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.336 ns extracted (clock report by hand on sign-off's SPEF, each corner its own; base7b: 3.305 ns) | `base7c_eco` |
 | Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.487 ns at ss / 134 ps, extracted (`signoff` clocks check) | `base7c_eco` |
 | Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.70 of 38.93 mW; base7b: 14.6%) | `base7c_eco` |
-| Planned size | about 59,000 cells at three lanes | 60,433 cells, 442,311 um2 | `base`, `make synth` |
+| Planned size | about 59,000 cells at three lanes | 62,993 cells, 466,687 um2 | `base13`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
-| Largest walk, 32 targets | at most 96 cycles | 77 cycles | current RTL, bench, all runs |
+| Largest walk, 32 targets | at most 96 cycles | 77 cycles in `workload`; 82 in `exhaust`, whose last appends wait behind expired heads' pops | current RTL, bench, all runs |
 | Echo latency, every run | at most 12, one value | 10 in every run | current RTL, bench, all runs |
 | Smallest start spacing, workload | at most 2 samples | 0 (coincident echoes) | current RTL, bench `workload` |
-| Line and branch coverage | at least 90% | 99.7% lines, 98.5% branches | current RTL, `make check` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (27 by the design's own bench), 20 of 20; survivors 22 and 30 proven equivalent (`make proofs`, *Run record: mutant proofs*, sections 2 and 5) | current RTL, `make check` |
-| Utilization | 46% at the outline | 46.3% of the synthesized area with growth at the frozen outline; 40.6% placed | `base`, `outline.rpt`, floorplan check |
+| Line and branch coverage | at least 90% | 99.7% lines, 98.6% branches | current RTL, `make check` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 (28 by the design's own bench), 20 of 20; survivor 23 (`ack_guard`) proven equivalent (`make proofs`, *Run record: mutant proofs*, sections 2 and 6) | current RTL, `make check` |
+| Utilization | 46% at the outline | missed: 43.8% placed and 46.7% with scan, tree and repair to come, since the append registers of commit a64fdcc added 4.2% of cell area to a frozen outline at the die area's limit (listed in `signoff/pending`); 46.3% on commit 95da34a's synthesis, from which the outline was derived | `base13`, floorplan check |
 | Region density | below 65% | 83.1% densest 100 um region on the routed layout, 51 over (utilization script by hand); base7b 79.2%, 45 over; 72.2% at placement, 23 over | `base7c_eco` |
 | Global route | no overflow | none after the tree, none after either repair | `base7c` |
 | Detailed route | no violation | none: route stage 1 h 37 min to no marker, ECO stage's reroute to no marker (`signoff` routing check passes) | `base7c_eco` |
@@ -119,8 +120,8 @@ lock,design,bench,coverage,mutants` on the current RTL.
 
 ## Cells by unit
 
-Synthesis (`make synth`, slow-corner mapping, hierarchy kept, run `base`)
-gives the counts below at `LANES` = 3 (`flow/scripts/cell_count.py` on the synthesis
+Synthesis (`make synth`, slow-corner mapping, hierarchy kept, run `base13`
+at commit a64fdcc) gives the counts below at `LANES` = 3 (`flow/scripts/cell_count.py` on the synthesis
 report). The first synthesis gave 77,730 cells at four lanes and 64,335 at
 three, so `LANES` is 3. The lanes' multipliers are Booth rows in carry-save
 form, mapped for speed, which is why they exceed the first estimate.
@@ -128,19 +129,21 @@ form, mapped for speed, which is why they exceed the first estimate.
 | Unit | Cells | Area (um2) |
 |---|---|---|
 | Pulse capture | 391 | 5,195 |
-| Sample timer | 473 | 2,813 |
-| Target updater | 1,681 | 14,374 |
-| Target state | 4,728 | 49,663 |
-| Queue control | 3,436 | 24,727 |
-| Emission merge | 10,193 | 98,899 |
-| Emitter lanes (3) | 34,204 | 202,169 |
+| Sample timer | 477 | 2,910 |
+| Target updater | 3,311 | 34,418 |
+| Target state | 4,735 | 49,686 |
+| Queue control | 3,322 | 24,339 |
+| Emission merge | 11,133 | 103,356 |
+| Emitter lanes (3) | 34,298 | 202,475 |
 | Output stage | 2,271 | 15,766 |
-| Register ring | 2,456 | 21,012 |
+| Register ring | 2,455 | 20,848 |
 | Wrappers and top | 600 | 7,694 |
-| Total | 60,433 | 442,311 |
+| Total | 62,993 | 466,687 |
 
 Lane 1's far read port adds 1,709 cells and 5,773 um2 to the lanes over
-the RTL before the closure revision (58,728 cells, 436,583 um2).
+the RTL before the closure revision (58,728 cells, 436,583 um2). The
+updater's eight append registers (commit a64fdcc) add 18,619 um2 over
+commit b5a682b (61,268 cells, 448,068 um2).
 
 ## RTL freeze
 
@@ -151,9 +154,11 @@ twice, each for a figure of the routed layout of run `base-r53`: lane 1's
 far read port (5.0 ns of slew on its port-1 nets) and the target state's
 coarse gate (idle ratio 18.7%), recorded in *Run record: RTL changes after
 the base*. Every bench run, coverage and the mutant bars pass on the
-changed RTL. After the routed base, three faults found by cases worked
-against the specification were mended (commit 964e888; section 5 of the
-same record), each with a test that fails before the mend. Any further
+changed RTL. After the routed base, faults found by cases worked against
+the specification were mended (commits 964e888, 9a85817, a8146b3 and
+a64fdcc; sections 5, 6 and 8 of the same record), each with a test that
+fails before the mend, and commit b5a682b shortened paths without
+changing an output (section 7). Any further
 RTL change needs a reason from a report, a review or a failing test,
 recorded in `runs/` or in the commit message.
 
