@@ -93,16 +93,16 @@ does not use it.
 Figures that rest on an SRAM view are estimates: the SRAMs have typical
 views only, which stand in at ss and ff with a 10% derate, and the IR
 drop and power take 4 mW for each SRAM from the sign-off configuration.
-Flow figures name their run in `runs/runs.csv`. Bench, coverage and
+Flow figures name their run in `runs/runs.csv`. No layout of the current RTL has reached these figures yet: the layout rows come from the runs named, `base8_eco` (RTL of commit 964e888) and `base7c_eco` (RTL of commit db32a12), which lack the mends listed above. Bench, coverage and
 mutant figures come from `signoff run signoff/echo_synth.toml --only
 lock,design,bench,coverage,mutants` on the current RTL.
 
 | Target (specification) | Value | Measured | Run |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.340 ns extracted, an estimate: the worst path starts at an SRAM clock-to-output arc from the typical view (base7c before the ECO stage: +0.254 ns) | `base7c_eco` |
-| Hold at ff_n40C_1v95 | 0 ns | WNS +0.054 ns extracted (base7c before the ECO stage: -0.017 ns on 2 endpoints) | `base7c_eco` |
+| Core clock at ss_100C_1v60, 5% OCV, 0.36 ns | 12.0 ns | setup WNS +0.736 ns in `signoff run --record` on `base8_eco` (slack 48 of 48 items), an estimate since SRAM arcs come from the typical view; base7c_eco +0.340 ns | `base8_eco` |
+| Hold at ff_n40C_1v95 | 0 ns | WNS +0.053 ns in `signoff run --record` on `base8_eco`; base7c_eco +0.054 ns | `base8_eco` |
 | Clock insertion delay, ss, gates and SRAM pins included | at most 3.5 ns | 3.336 ns extracted (clock report by hand on sign-off's SPEF, each corner its own; base7b: 3.305 ns) | `base7c_eco` |
-| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.487 ns at ss / 134 ps, extracted (`signoff` clocks check) | `base7c_eco` |
+| Port registers from their mean / clock-pin slew at tt | 0.5 ns / 150 ps | 0.487 ns at ss / 134 ps, extracted (`signoff` clocks check); base8_eco missed the slew on 5 pins of one leaf (196.48 ps, 159.79 ps after base8_eco2) | `base7c_eco`, `base8_eco` |
 | Idle power ratio, ss, standard cells | at most 15% | 14.6% extracted (idle-power script by hand on sign-off's SPEF: 5.70 of 38.93 mW; base7b: 14.6%) | `base7c_eco` |
 | Planned size | about 59,000 cells at three lanes | 62,993 cells, 466,687 um2 | `base13`, `make synth` |
 | Die area (locked goal) | at most 3,076,100 um2 | 2075.06 x 1482.40 um, 3,076,069 um2 (frozen) | `base` |
@@ -116,7 +116,7 @@ lock,design,bench,coverage,mutants` on the current RTL.
 | Global route | no overflow | none after the tree, none after either repair | `base7c` |
 | Detailed route | no violation | none: route stage 1 h 37 min to no marker, ECO stage's reroute to no marker (`signoff` routing check passes) | `base7c_eco` |
 | DRC, LVS, antennas, IR drop | clean; 2% per rail | DRC and LVS clean (SRAMs as black boxes); no antenna net; IR drop passes (static), an estimate with 4 mW for each SRAM | `base7c_eco` |
-| Slew and capacitance | no miss | 4 slew pins at ss (worst 1.042 ns) and 2 capacitance pins (SRAM data outputs, 132.1 and 85.7 fF against 27.56 fF), extracted; base7b 671 and 10 | `base7c_eco` |
+| Slew and capacitance | no miss | 4 slew pins at ss (worst 1.042 ns) and 2 capacitance pins (SRAM data outputs, 132.1 and 85.7 fF against 27.56 fF), extracted; base7b 671 and 10; base8_eco 27 slew pins and one SRAM output (37.07 fF), base8_eco2 no slew pin and that output at 37.1 fF | `base7c_eco`, `base8_eco` |
 
 ## Cells by unit
 
