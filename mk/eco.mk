@@ -11,7 +11,7 @@ ECO_THREADS = 12
 ECO_ROUTE   = MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4 ECO_VIEWS=$(FLOW_BUILD)/views \
               ECO_THREADS=$(ECO_THREADS) openroad -no_splash -exit flow/scripts/eco_route.tcl
 
-ECO_INPUTS        = flow/scripts/eco_route.tcl flow/scripts/layer_rc.tcl flow/scripts/route_layers.tcl flow/scripts/pre_global_route.tcl \
+ECO_INPUTS        = flow/scripts/eco_route.tcl flow/scripts/clock_repair.tcl flow/scripts/layer_rc.tcl flow/scripts/route_layers.tcl flow/scripts/pre_global_route.tcl \
                     flow/scripts/tie_padding.tcl flow/sdc/echo_synth.sdc
 STEPPING_B_INPUTS = $(ECO_INPUTS) eco/sample_bus.tcl eco/sample_bus_guides.tcl flow/sdc/echo_synth_b.sdc flow/pins/echo_synth_b.pins \
                     flow/scripts/pins.tcl

@@ -682,6 +682,11 @@ foreach pin_name $sram_outputs {
 }
 puts "eco_route: [llength $sram_outputs] SRAM outputs over their capacitance limit buffered at the pin"
 
+# Clock sinks over the slew limit
+if {$repair_mode eq "full"} {
+    source [file join [file dirname [info script]] clock_repair.tcl]
+}
+
 # The changed nets are timed on placement estimates, which fall short of
 # the extraction at the slow corner, so slew and capacitance keep a margin.
 # The slew margin is 30%: with 20%, four pins of run base7c_eco ended up

@@ -217,7 +217,11 @@ database.
 reroutes only the changed nets, in sessions that never extract and route
 together (*Run record: post-route ECO stage*): it extracts and times,
 buffers each SRAM data output over its capacitance limit at the pin,
-repairs with a 30% slew and 20% capacitance margin, gives the changed nets
+repairs the clock tree's leaves whose register clock pins read over
+0.205 ns at ss (a larger leaf, or half its sinks to a sibling leaf) and
+puts a buffer beside per-target gates whose clock pins read over 0.40 ns
+(`flow/scripts/clock_repair.tcl`), repairs with a 30% slew and 20%
+capacitance margin, gives the changed nets
 guides from a global route of the whole design, routes them in detail at
 twelve threads, repairs the antennas that its reroute left, and runs the flow's final report and GDS on
 the new variant `base_eco`, which `make signoff`, the own checks and `make
