@@ -107,3 +107,6 @@ base9,RTL of commit 9a85817 (expired heads ahead of appends; disarm counts) scan
 base10,RTL of commit 9a85817 scan chains,make final at ecda949 at twelve threads: floorplan with the band's first 90 um over u_sincos_b's north face at half its sites; 83939 cells 577709 um2 after the tree; densest region 74.8% at the tree (54 over 65%),global route after repair and antennas in the flow constraints (no overflow); detailed route's first round 85153 markers (base8 76080); stopped in its second round for the RTL timing revision,-1.278,,0.028,0,,,closure.rst
 base11,RTL of commit a8146b3 (timing revision of the append path) scan chains,make final at a8146b3 at twelve threads; first global route without overflow; four timing rounds -1.490 -1.197 -1.069 -1.100 ns with the register bank's clock gate enable worst in each; stopped in detailed routing at the session's end (no database past the tree),global route after the fourth timing round in the flow constraints (no overflow),-1.100,,-0.006,0,,,closure.rst
 base12,RTL of commit b5a682b (merge timing revision) scan chains,make final at b5a682b at twelve threads; tree +0.302 ns with placement estimates; first global route without overflow; timing rounds -1.206 -0.364 -0.110 -0.205 ns; eleven SRAM data outputs over their capacitance limit at global route (ten on u_queue_info up to 0.13 pF); detailed route restarted with per-round snapshots (d5aac4e): 78659 markers after round 0 and 755 after round 11 (base8 76080 and 504); unfinished at the session's end,global route after repair and antennas in the flow constraints (no overflow),-0.113,,-0.019,0,,,closure.rst
+t13,RTL of commit b5a682b scan chains,make cts at 4f540f1 at six threads (stages to the tree 16 min); a probe of the layer adjustments on its tree with global routing alone (0.30/0.20 none; 0.40/0.30 none with 4% more wire; 0.45/0.35/0.10/0.10 not converged),tree (placement 42.2% and 44.9% projected; densest region 74.3% with 63 over),,,,0,,,closure.rst
+base13,RTL of commit a64fdcc (eight append registers) scan chains,make cts at a64fdcc at ten threads (30 min); route stage with adjustments 0.40/0.30 stopped on GRT-0116 (161 overflow); with 0.35/0.25 timing rounds -7.026 -1.993 -13.087 -3.749 ns and stopped,global route after the fourth timing round with 0.35/0.25 in the flow constraints,-3.749,,-0.121,0,,,closure.rst
+base13c,RTL of commit a64fdcc scan chains,base13's tree routed with the flow's settings (make final VARIANT=base13c; global route and repairs at four threads; detailed route from the saved global route at fourteen threads from 07:26; rounds 0 to 3 87882 67507 65713 32409 markers),global route after repair and antennas in the flow constraints (no overflow),-0.577,,-0.669,0,,,closure.rst
