@@ -45,13 +45,19 @@ a8146b3`. The eight append registers of a64fdcc add 4.2% of cell area,
 which takes the utilization of the frozen outline over the 46% at which
 it was sized (a listed miss).
 
-**Layout of the current RTL: run `base13`, in progress, not signed
-off.** Run `base13` (`make final VARIANT=base13 THREADS=14` at commit
-a64fdcc) was placed and its tree built; its route stage was running when
-this was written (*Run record: closure of the routed base*, section 25).
-Runs `base9` to `base12` held earlier RTL and were stopped on the way
-(section 24). The ECO stage, sign-off, stepping B and the hand-off views
-have not been run on the current RTL.
+**Layout of the current RTL: run `base13c`, in progress, not signed
+off.** The tree of run `base13` (`make cts VARIANT=base13 THREADS=10` at
+commit a64fdcc) was routed with the flow's settings as run `base13c`
+(`make final VARIANT=base13c`): its global route had no overflow and read
+setup -0.577 ns and hold -0.669 ns after its repairs and antenna diodes,
+in the flow's constraints with every corner loaded, and its detailed
+route was still running when this was written, with a snapshot after
+each round from which a later route stage goes on (*Run record: closure
+of the routed base*, section 25). Higher layer adjustments in the global
+route were tried on base13 and left out, since its timing rounds swung
+to -13 ns. The ECO stage, sign-off, stepping B and the hand-off views
+have not been run on the current RTL. Runs `base9` to `base12` held
+earlier RTL and were stopped on the way (section 24).
 
 **Last finished layout: runs `base8_eco` and `base8_eco2`** (RTL of
 commit 964e888). They lack the mends of commits 9a85817, a8146b3 and
