@@ -200,7 +200,7 @@ clean clone with an empty HOME (`.ci/run` at commit a5c41c9; 20.9
 minutes at 7cd9e9e beside a sign-off run, 21.4 minutes at b918690
 beside two routing runs, 18.5 minutes at 4d4dd5b beside the ECO stage's
 route, 22.7 minutes at 54f4479 beside the ECO stage's route and a sign-off run,
-41.6 minutes at 195ea2b at low priority beside the route stage's detailed route, about 50 minutes at a50d6cb at low priority beside base12's detailed route on twelve threads, 39 minutes at b5a64af at low priority beside base13c's detailed route on fourteen threads). `make
+41.6 minutes at 195ea2b at low priority beside the route stage's detailed route, about 50 minutes at a50d6cb at low priority beside base12's detailed route on twelve threads, 39 minutes at b5a64af and about 30 minutes at 0d82a52 at low priority beside base13c's detailed route on fourteen threads). `make
 place`, `cts`, `route` and `final` build the flow stage by stage, each
 restarting from the first stage whose inputs changed in content; `build/`
 holds every result and is not committed. The route stage writes its
