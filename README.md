@@ -50,10 +50,13 @@ off.** The tree of run `base13` (`make cts VARIANT=base13 THREADS=10` at
 commit a64fdcc) was routed with the flow's settings as run `base13c`
 (`make final VARIANT=base13c`): its global route had no overflow and read
 setup -0.577 ns and hold -0.669 ns after its repairs and antenna diodes,
-in the flow's constraints with every corner loaded, and its detailed
-route was still running when this was written, with a snapshot after
-each round from which a later route stage goes on (*Run record: closure
-of the routed base*, section 25). Higher layer adjustments in the global
+in the flow's constraints with every corner loaded. Its detailed route
+went from 87,882 markers after its first round to 1,207 after its
+fourteenth, about twice base12's count at the same round, with one
+worker at a time in the emission merge and the target state holding each
+late round; it was still running when this was written, with a snapshot
+after each round from which a later route stage goes on (*Run record:
+closure of the routed base*, section 25). Higher layer adjustments in the global
 route were tried on base13 and left out, since its timing rounds swung
 to -13 ns. The ECO stage, sign-off, stepping B and the hand-off views
 have not been run on the current RTL. Runs `base9` to `base12` held
